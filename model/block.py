@@ -4,7 +4,7 @@ traceback, output FIFO and registers, driven clk_smp cycle by cycle.
 Slot timing is modelled only as far as the results need it. Channel c gets a
 slot opportunity on every clk_smp cycle t with t mod 16 == c; the real phase
 differs, so every event whose outcome would depend on it must fall in a quiet
-window, and check_windows() refuses a scenario that does not.
+window, and the model raises ScenarioError for a scenario that breaks one.
 """
 
 import channel as ch
@@ -17,7 +17,6 @@ DEFAULT_LOOP_GAIN_WORD = (ch.DEFAULT_LOOP_GAIN[0] | ch.DEFAULT_LOOP_GAIN[1] << 4
                           | ch.DEFAULT_LOOP_GAIN[2] << 8 | ch.DEFAULT_LOOP_GAIN[3] << 12)
 OVERRUN_BACKLOG = 120
 FIFO_WORDS = 64
-BYTES_PER_BLOCK = 7
 TRACEBACK_DEPTH = 64
 QUIET = 160
 
@@ -106,15 +105,11 @@ class Channel:
         self.words = None
         self.absolute_base = 0
         self.cold = False
-        self.start_index = 0
         self.restart_kind = None
         self.decisions = []
         self.parities = []
-        self.blocks = []
         self.pending_gap = False
         self.locked = 0
-        self.slots = 0
-        self.history = []
 
 
 class Block:
@@ -125,7 +120,6 @@ class Block:
         self.fifos = [FifoEstimate(15), FifoEstimate(20)]
         self.emitted = {c: [] for c in range(CHANNELS)}
         self.block_cycles = {c: [] for c in range(CHANNELS)}
-        self.exact_limit = {}
         self.notes = []
 
     def reset_registers(self):
@@ -209,7 +203,6 @@ class Block:
         self.quiet(channel, cycle, reason)
         channel.cold = True
         channel.restart_kind = reason
-        channel.start_cycle = cycle
         channel.locked = 0
 
     def stop(self, channel, cycle):
@@ -282,7 +275,6 @@ class Block:
             channel.cold = False
             channel.decisions = []
             channel.parities = []
-            channel.start_written = written
         if channel.words is None:
             return
         backlog = channel.written - (channel.absolute_base - 1)
@@ -320,8 +312,6 @@ class Block:
         channel.locked = outputs["locked"]
         channel.decisions.append(outputs["decision_word"])
         channel.parities.append(outputs["parity"])
-        channel.slots += 1
-        channel.history.append((cycle, outputs["phase_error"], outputs["timing_error"], outputs["locked"]))
         if channel.number == self.probe_select:
             self.probe = (signed32(new_context["carrier_frequency"], 20),
                           signed32(new_context["timing_rate"], 16),

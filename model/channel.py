@@ -7,10 +7,6 @@ BLOCK_PERIOD = 28
 DEFAULT_LOOP_GAIN = (7, 10, 6, 13)
 
 
-def signed(value, bits):
-    return dp.wrap_signed(value, bits)
-
-
 def cold_context(config_word, parity, start_index):
     return restart_context(config_word, parity, (start_index + 1) % dp.SAMPLE_INDEX_MODULUS, 0)
 
@@ -19,9 +15,9 @@ def restart_context(config_word, parity, base, fraction):
     return {
         "timing_base": base,
         "timing_fraction": fraction,
-        "timing_rate": signed(config_word >> 16, 16),
+        "timing_rate": dp.wrap_signed(config_word >> 16, 16),
         "carrier_phase": 0,
-        "carrier_frequency": signed(config_word & 0xFFFF, 16) << 4,
+        "carrier_frequency": dp.wrap_signed(config_word & 0xFFFF, 16) << 4,
         "parity": parity,
         "previous": [(0, 0), (0, 0)],
         "metrics": [0] * dp.STATES,

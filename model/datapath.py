@@ -24,11 +24,6 @@ def saturate(value, bits):
     return max(-high - 1, min(high, value))
 
 
-def saturate_symmetric(value, bits):
-    high = (1 << (bits - 1)) - 1
-    return max(-high, min(high, value))
-
-
 def wrap_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value

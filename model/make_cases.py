@@ -65,7 +65,6 @@ class Scenario:
         self.streams = {}
         self.config = []
         self.events = []
-        self.notes = []
         self.unexact = {}
 
     def add(self, stream):
@@ -75,7 +74,6 @@ class Scenario:
         """Round robin: cycle t belongs to channel t mod 16, a bursting
         channel also takes cycles its owner leaves idle."""
         beats = []
-        beat_cycles = {c: [] for c in self.streams}
         for cycle in range(cycles):
             owner = cycle % bk.CHANNELS
             chosen = None
@@ -90,12 +88,8 @@ class Scenario:
             if chosen is None:
                 beats.append(None)
                 continue
-            beat_cycles[chosen.channel].append(cycle)
             beats.append((chosen.channel, chosen.take()))
-        return beats, beat_cycles
-
-    def beats_before(self, channel, cycle):
-        return sum(1 for t in self.beat_cycles[channel] if t < cycle)
+        return beats
 
     def write(self, cycle, address, data):
         self.events.append((cycle, bk.EVENT_WRITE, address, data))
@@ -130,23 +124,17 @@ def even_pause(scenario, stream, first, last):
 
 
 def simulate(scenario, cycles):
-    # two passes: the first fixes the beat cycles, which the events may use
     for stream in scenario.streams.values():
         stream.next_beat = 0
-    beats, beat_cycles = scenario.schedule(cycles)
-    scenario.beat_cycles = beat_cycles
-    for stream in scenario.streams.values():
-        stream.next_beat = 0
+    beats = scenario.schedule(cycles)
     model = bk.Block()
     for address, data in scenario.config:
         model.write_register(address, data, 0)
     reads = []
     events = sorted(scenario.events, key=lambda event: event[0])
-    checked = []
-    for event in events:
-        if event[1] == bk.EVENT_READ:
-            checked.append(event)
-    model.run(beats, [e for e in events if e[1] != bk.EVENT_READ], reads_at=checked, results=reads)
+    checked = [event for event in events if event[1] == bk.EVENT_READ]
+    others = [event for event in events if event[1] != bk.EVENT_READ]
+    model.run(beats, others, reads_at=checked, results=reads)
     return model, beats, reads
 
 
@@ -237,7 +225,6 @@ def enable_odd():
     # channel 5 runs disabled, pauses on a word, is enabled on an odd symbol and resumes
     first = even_pause(scenario, late, 3200, 3800)
     scenario.write(first + 200, bk.REGISTER_ENABLE, 0x002F)
-    scenario.notes.append(f"channel 5 enabled at cycle {first + 200}")
     return scenario, 16 * 2000 + 600 + TAIL_CYCLES
 
 
