@@ -72,26 +72,38 @@ def signed32(value, bits):
 
 
 class FifoEstimate:
-    """Occupancy of the output FIFO with an assumed drain time a word."""
+    """Occupancy of the output FIFO with an assumed drain time a word.
+
+    A word leaves the FIFO when the out side takes it for sending, which it
+    does even while out_ready is low, so one word can wait on offer outside
+    the 64 that the FIFO holds.
+    """
 
     def __init__(self, spacing):
         self.spacing = spacing
         self.words = []
         self.free = 0
         self.ready = 1
+        self.held = False
 
     def drain(self, cycle):
-        while self.words and self.ready:
+        while self.words and not self.held:
             start = max(self.words[0], self.free)
-            if start + self.spacing > cycle:
+            if start > cycle:
                 break
             self.words.pop(0)
-            self.free = start + self.spacing
+            if self.ready:
+                self.free = start + self.spacing
+            else:
+                self.held = True
 
     def set_ready(self, level, cycle):
         self.drain(cycle)
         if level and not self.ready:
             self.free = max(self.free, cycle)
+            if self.held:
+                self.held = False
+                self.free += self.spacing
         self.ready = level
 
 
