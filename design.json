@@ -7,6 +7,7 @@
     "rtl/macros/fakeregfile_64x64.sv",
     "rtl/dem.sv",
     "rtl/dem_acs.sv",
+    "rtl/dem_adder_tree.sv",
     "rtl/dem_branch_metrics.sv",
     "rtl/dem_clock_gate.sv",
     "rtl/dem_context_pipeline.sv",
