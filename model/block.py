@@ -279,7 +279,13 @@ class Block:
             return
         if channel.cold:
             written = channel.written
-            start = (written + 3) // 4 * 4 if channel.restart_kind != "overrun" else written // 4 * 4 - 8
+            if channel.restart_kind == "overrun":
+                start = written // 4 * 4 - 8
+            elif channel.restart_kind == "smp reset":
+                # the first sample after the sample side's reset
+                start = 0
+            else:
+                start = (written + 3) // 4 * 4
             context = ch.cold_context(self.config[channel.number], self.parity >> channel.number & 1,
                                       start % dp.SAMPLE_INDEX_MODULUS)
             channel.words = cx.pack(context)
