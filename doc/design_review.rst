@@ -32,9 +32,9 @@ First review
      - The D = 1 phase detector needs the matched-filter branch that the best
        survivor took one symbol earlier, long gone from the pipeline.
      - Minor
-     - The context keeps the best state's branch sample and index. The errors
-       count only when the best path passes through the previous best state.
-     - Bench run offsets (probe registers bit for bit)
+     - Planned: sixteen 8-bit phase-error survivors in the context. Built
+       instead: the best state's branch sample and index (change 1 below).
+     - Bench run offsets (bit-exact status compare)
    * - 3
      - The tilt of -15 pi/16 on h = 5/16 symbols is 7.5 steps of 2 pi/16,
        which the survivor rotation cannot apply.
@@ -47,15 +47,17 @@ First review
      - Serious
      - A start restarts the symbol count and drops pending decisions. The
        first block is traced at the 64th symbol.
-     - Bench runs enable_odd and disable, also at gate level from random and
-       all-ones memories
+     - Bench runs enable_odd and disable. Gate-level runs from random and
+       all-ones memories are not yet set up.
    * - 5
      - ACS_UNITS of 5 to 7 misses the proportional rate by 11 to 24%. At 4,
        waiting for all branch metrics pushes the last write-back to offset 31.
      - Minor
-     - ACS_UNITS is 8 or 4. Each ACS group starts when its branch-metric group
-       is done.
-     - Round-trip assertion in every run, msym_per_s of the workload run
+     - ACS_UNITS = 8 is built, because the specification's 425 Msym/s
+       workload goal holds only at 8. The RTL does not support 4, and an
+       assertion rejects any value other than 8.
+     - Round-trip assertions of dem_context_pipeline in every bench run,
+       msym_per_s of the workload run
    * - 6
      - rst_core_n alone with out_ready low. The out side sees the core's flag
        and pointer in either order, withdraws out_valid and can read a stale
@@ -75,7 +77,9 @@ First review
        enables and sticky bits survive rst_core_n.
      - Serious
      - Every clock gate's enable includes its domain's synchronized reset.
-     - Four-state reset simulation, bench run reset_core
+     - Bench runs reset_core and registers (every register's default in the
+       first accesses after rst_core_n). The four-state reset simulation is
+       not yet written.
    * - 9
      - On a saturated bus a channel 100 ppm fast overruns after about 22.6 ms.
      - Minor
@@ -87,7 +91,9 @@ First review
        write-back costs about 8,000 flip-flops and pushes the cells past
        53,000.
      - Serious
-     - Each context macro is read where its fields are first needed.
+     - Each context macro is read where its fields are first needed. The RTL
+       carries 1,450 bits in the context pipeline and 341 in the slot
+       scheduler.
      - First-synthesis cell count by unit, recorded in ``runs/``
    * - 11
      - Macros clocked 30 to 40 ps early next to gated and ungated traceback
@@ -104,6 +110,37 @@ First review
      - The halos on the two facing edges are dropped, and the core is never
        lower than 70.8 um.
      - Floorplan check in CI, congestion map at global routing
+
+Changes after the review
+========================
+
+Design work changed the reviewed architecture in one place. A change of this
+kind goes back to the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 34 18 16
+
+   * - No.
+     - Change
+     - Reason
+     - Covered by
+     - Status
+   * - 1
+     - Fix of finding 2. The context keeps the best state's branch sample and
+       its index (24 bits) instead of sixteen 8-bit phase-error survivors,
+       and the D = 1 errors count only when the best path of symbol n passes
+       through the best state of symbol n - 1. A 32-entry table, chosen by
+       parity, u(n - 1) and u(n), corrects the stored sample before the
+       phase and timing errors are formed.
+     - The correction removes the mean contribution of the neighbouring
+       pulses to the principal filter, and it needs both parts of the branch
+       sample and u(n), which a stored phase error does not keep. Without it
+       the phase detector's self-noise equals its signal. The context also
+       shrinks from about 530 to 403 of its 644 bits.
+     - Bench run offsets (bit-exact status compare, probe registers
+       included)
+     - Change to the plan, to be reviewed again
 
 Second review
 =============

@@ -5,8 +5,8 @@ Dansville-DEM interface
 ``dem`` takes complex baseband for 16 channels from the channelizer on the
 sample bus, delivers decided bytes to the frame synchronizer under
 valid/ready, and is configured through a four-phase register port. Each port
-belongs to one clock. The clocks and modes are those of the specification
-(``doc/plan.rst``).
+belongs to one clock. The clocks and modes are those of the Dansville-DEM
+specification, section Clocks, modes and corners.
 
 Ports
 =====
@@ -17,7 +17,8 @@ Name         Dir  Width  Clock    Meaning
 clk_core     in   1               Core clock, 850 MHz
 clk_smp      in   1               Sample clock, 425 MHz, edge-aligned with
                                   clk_core
-clk_out      in   1               Output clock, 200 MHz, asynchronous
+clk_out      in   1               Output clock, 200 MHz, asynchronous, at
+                                  least about 107 MHz for the FIFO flush
 clk_cfg      in   1               Register clock, 100 MHz, asynchronous
 rst_core_n   in   1      async    Reset of the clk_core domain, active low
 rst_smp_n    in   1      async    Reset of the clk_smp domain, active low
@@ -73,8 +74,12 @@ domain is in reset from the third edge of its clock after its reset input
 falls up to the second edge after the input rises, and the third edge after
 the rise is the first at which its port accepts a transfer. The input must be
 held low for at least 8 cycles of the slowest clock that observes it
-(80 ns). In reset, out_valid and cfg_ack are 0. What each reset does to the
-rest of the block is given in the specification's reset table.
+(80 ns). From the third clk_out edge after rst_out_n falls, out_valid,
+out_data, out_channel and out_gap are 0. From the third clk_cfg edge after
+rst_cfg_n falls, cfg_ack and cfg_rdata are 0 and cfg_req is ignored. What
+each reset does to the rest of the block is given in the Dansville-DEM
+specification, section Resets and mode changes, and its outcome for requests
+in flight under Meeting requests below.
 
 Sample bus
 ==========
@@ -124,27 +129,28 @@ Register port
 =============
 
 An access is a four-phase handshake on clk_cfg. The requester raises cfg_req
-with cfg_we, cfg_addr and cfg_wdata stable and keeps them stable until
-cfg_ack rises. cfg_ack rises when the access is done, and cfg_rdata is valid
-while cfg_ack is high. The requester then lowers cfg_req, and cfg_ack falls.
+with cfg_we, cfg_addr and cfg_wdata and keeps them stable until cfg_ack
+rises. It then lowers cfg_req, and cfg_ack falls.
 
-The port accepts a request at the first clk_cfg edge at which cfg_req is 1,
-cfg_ack is 0 and the previous access has completed its return to idle, and it
-captures cfg_we, cfg_addr and cfg_wdata at that edge. The request crosses to
-clk_core, where the register is read or written, and the acknowledge crosses
-back. cfg_ack rises at the third clk_cfg edge after the accepting edge while
-the core is out of reset. cfg_ack falls at the first edge at which cfg_req is
-seen at 0. A write is in effect in the core before its acknowledge starts back,
-so it is in effect once cfg_ack is seen high. With a requester that answers
-each step at the next clk_cfg edge, an access takes 8 clk_cfg cycles.
+The port accepts an access at a clk_cfg edge that sees cfg_req high while the
+port is idle, and captures cfg_we, cfg_addr and cfg_wdata at that edge. The
+port is idle when cfg_ack is low, no access is outstanding and the
+synchronized acknowledge of the previous access has fallen. The request
+crosses to clk_core, where the register is read or written, and the
+acknowledge crosses back. While the core is out of reset, cfg_ack rises at
+the third clk_cfg edge after the accepting edge, or at the fourth if a
+synchronizer resolves late. cfg_rdata holds the read data while cfg_ack is
+high, and 0 after a write. A write is in effect in the core before its
+acknowledge starts back, so every slot that starts after cfg_ack rises sees
+it. cfg_ack falls at the first edge that samples cfg_req low.
 
 Register map
 ============
 
-Addresses are byte addresses with 32-bit data. Reads of unmapped or
-unaligned addresses return 0, and writes to them are ignored, as are writes to
-read-only registers. Bits outside the listed fields read as 0. RW1C bits are
-cleared by writing 1, and a set in the same cycle as its clear wins.
+Addresses are byte addresses with 32-bit data. An unmapped address, and any
+address with bits [1:0] not zero, reads as 0. Writes to such addresses and to
+read-only registers are ignored. Bits outside the listed fields read as 0. RW1C bits are
+cleared by writing 1, and a status set in the same cycle as its clear wins.
 
 ==========  =================  ======  ==========  ======================================
 Address     Name               Access  Reset       Content
@@ -183,14 +189,15 @@ Address     Name               Access  Reset       Content
 
 The probe registers are written each time the loop filters write back the
 selected channel's loop state, so after traffic stops they hold the values of
-its last symbol. The scaling of every field is given in the datapath
-description (``doc/datapath.rst``).
+its last symbol. The scaling of every field is given in Datapath
+arithmetic, sections Starts and Probe registers.
 
 Meeting requests
 ================
 
 Wherever two requests can meet on one address or resource, the outcome is as
-follows.
+follows. Slot cycles are those of the slot schedule (Dansville-DEM
+specification, section Pipeline and context round trip).
 
 .. list-table::
    :header-rows: 1
@@ -199,37 +206,38 @@ follows.
    * - Case
      - Outcome
    * - Configuration write during a channel's slot
-     - The slot in progress finishes with the values it started with. The
-       write takes effect at the channel's next slot that starts after the
-       write lands in the core. Slots that start after cfg_ack rises see it,
-       and for slots that start while the request crosses the order is free.
-       PARITY is used only at a cold start or an overrun restart,
-       CHANNEL_CONFIG at every start, restart and retry, LOOP_GAIN in every
-       slot.
+     - A slot samples ENABLE for its go decision in cycles 1 and 2, PARITY
+       and CHANNEL_CONFIG in cycle 3, LOOP_GAIN in cycle 25 and PROBE_SELECT
+       in cycle 26. A write that lands in the core before that cycle is used
+       by the slot. Whether a write still crossing the port
+       lands before or after is free. PARITY is used only at a start,
+       CHANNEL_CONFIG at every start and retry, LOOP_GAIN in every slot.
    * - Enable mid-stream (ENABLE bit 0 to 1)
-     - Cold start at the channel's next slot, from the first samples written
-       after the start is seen. The first block appears after 64 symbols, and
-       its first byte carries out_gap.
+     - Cold start at the channel's next slot, on the first word written
+       wholly after cycle 1 of that slot. The first block appears after 64 symbols, and its
+       first byte carries out_gap.
    * - ENABLE bit cleared and set again
      - A bit at 0 marks its channel cold in every cycle, so a bit cleared and
        set again before the channel's next slot still cold-starts it, and its
        pending block is dropped.
    * - Disable mid-stream (ENABLE bit 1 to 0)
-     - The channel's slots are skipped from its next slot. A block that has
-       fallen due but is not yet in the FIFO is dropped without setting
-       DROPPED. Words already in the FIFO are delivered.
+     - The channel's slots are skipped from its next slot on. A block that is
+       not yet in the FIFO at that slot is dropped without setting DROPPED.
+       Words already in the FIFO are delivered.
    * - FIFO full when a block falls due
-     - A block reserves its FIFO word when it falls due. With 64 words used or
-       reserved the block is dropped, DROPPED sets and the channel's next
-       block carries out_gap. Blocks already reserved are delivered.
+     - The FIFO holds 64 words, and the out side takes one more word for
+       sending even while out_ready is low. A block is dropped only when
+       64 words are in the FIFO or reserved, besides the word on offer. Then
+       DROPPED sets and the channel's next block carries out_gap. Blocks
+       already reserved are delivered.
    * - Overrun (backlog above 120 samples)
-     - OVERRUN sets and the channel restarts from its newest samples. A block
-       that has fallen due but is not yet in the FIFO is dropped, and the
-       next byte carries out_gap.
+     - The slot that finds it is skipped and OVERRUN sets. The channel
+       restarts from its newest samples at its next slot. A block that is not
+       yet in the FIFO is dropped, and the next byte carries out_gap.
    * - Lock retry
      - RETRIES sets and the channel continues on its own samples with the
-       other parity. A block that has fallen due but is not yet in the FIFO
-       is dropped, and the next byte carries out_gap.
+       other parity. A block that is not yet in the FIFO is dropped, and the
+       next byte carries out_gap.
    * - Sticky status set and RW1C clear in one cycle
      - The set wins.
    * - Probe update and probe read
@@ -238,42 +246,40 @@ follows.
        newly selected channel's next loop write-back.
    * - rst_smp_n with beats in flight
      - Beats before the reset acts are written, later ones are ignored, and
-       the beat counts clear. Every enabled channel cold-starts on sample 0,
+       the beat counts clear. Every enabled channel restarts on sample 0,
        the first beat after the reset, with out_gap.
    * - rst_core_n with a register request in flight
-     - A request not yet performed waits, cfg_ack stays low, and the access is
-       performed on the default registers after the core leaves reset. For a
-       request performed just before the reset the order is free. Either
-       cfg_ack rises with the result from before the reset, and a write is
-       then lost to the defaults, or the access is performed again after the
-       reset.
+     - The registers return to their defaults and the request waits. If
+       cfg_ack rose before rst_core_n was released, the access took effect
+       before the reset and was erased by it. Otherwise it is performed once,
+       on the default registers, after the core leaves reset.
    * - rst_core_n while a byte is on offer (FIFO flush)
      - out_valid and its byte hold until out_ready takes them, the rest of
        that word follows, and the other queued words are discarded. The next
        block of every channel carries out_gap. Since ENABLE returns to 0,
        bytes resume only after channels are enabled again.
    * - rst_out_n while blocks are queued (FIFO flush)
-     - out_valid falls at once and the queued words are lost. The channels keep
+     - out_valid falls and the queued words are lost. The channels keep
        running. Blocks that fall due until the flush completes are dropped
        without setting DROPPED. The next block of every channel carries
        out_gap.
    * - rst_cfg_n with a register request in flight
-     - A request accepted before the reset is performed in the core exactly
-       once and its acknowledge is lost. A request not yet accepted is not
-       performed. After the reset a cfg_req still at 1 is a new request, so a
-       requester that holds cfg_req across the reset may see a write performed
-       twice. The configuration is kept.
+     - A request accepted before the reset completes in the core exactly once,
+       and only its acknowledge is lost. A request not yet accepted is never
+       performed. A cfg_req held high across the reset is accepted again after
+       it and performed again. The configuration is kept.
    * - Decision write and traceback read on one survivor bank
-     - The decision write wins and the engine reads in the next free cycle.
+     - The decision write wins and the engine repeats its read in the next
+       cycle.
    * - Engines writing the FIFO
      - A round-robin arbiter takes one word a cycle. The order between
        channels is free.
    * - Sample write and core read of one input word
-     - A word is read only when both halves were written at least one
-       clk_smp cycle earlier, so the two never meet.
+     - A slot reads only half words written at least 3 clk_core cycles
+       before the read, so the two never meet.
    * - Context read and write of one channel
-     - A slot's last write-back ends 2 cycles before the channel's next read,
-       so the two never meet.
+     - A slot's last context write is in cycle 27 and the channel's next slot
+       reads from cycle 32, so the two never meet.
 
 Scan and test
 =============
@@ -289,6 +295,7 @@ the stitched netlist. In RTL scan_out is 0.
 Test case files
 ===============
 
-The reference model writes each bench run's stimuli and expected outputs into
+The reference model writes each bench run's stimuli and expected results into
 ``tests/cases/<run>/``, and the testbench reads them with ``$readmemh``. Their
-format is given in the datapath description (``doc/datapath.rst``).
+format is given in Datapath arithmetic, section Test case files.
+

@@ -6,8 +6,14 @@ word. Metric records are {phase_high[1:0], metric[11:0]}.
 
 WORD_BITS = 46
 MACROS = 7
-EARLY = (0, 1)
-METRIC = (12, 13)
+METRIC_READ = (15, 16)
+METRIC_WRITE = (20, 21)
+LOOP_READ = (0, 1)
+LOOP_WRITE = (26, 27)
+PREVIOUS_READ = (7, 8)
+PREVIOUS_WRITE = (12, 13)
+BOOK_READ = (20, 21)
+BOOK_WRITE = (26, 27)
 
 # (macro, word, low bit, width, field, read offsets, write offsets)
 LAYOUT = []
@@ -16,30 +22,30 @@ for macro in range(4):
     for word in (0, 1):
         for position in (0, 1):
             state = 8 * word + 2 * macro + position
-            LAYOUT.append((macro, word, 14 * position, 12, f"metrics[{state}]", METRIC, (20, 21)))
-            LAYOUT.append((macro, word, 14 * position + 12, 2, f"phase_high[{state}]", METRIC, (20, 21)))
+            LAYOUT.append((macro, word, 14 * position, 12, f"metrics[{state}]", METRIC_READ, METRIC_WRITE))
+            LAYOUT.append((macro, word, 14 * position + 12, 2, f"phase_high[{state}]", METRIC_READ, METRIC_WRITE))
 
 LAYOUT += [
-    (4, 0, 0, 20, "timing_fraction", EARLY, (26, 27)),
-    (4, 0, 20, 9, "timing_base", EARLY, (26, 27)),
-    (4, 0, 29, 16, "timing_rate", EARLY, (26, 27)),
-    (4, 1, 0, 16, "carrier_phase", EARLY, (26, 27)),
-    (4, 1, 16, 20, "carrier_frequency", EARLY, (26, 27)),
-    (4, 1, 36, 1, "parity", EARLY, (26, 27)),
-    (4, 1, 37, 1, "restart", EARLY, (26, 27)),
-    (5, 0, 0, 10, "previous[0].i", EARLY, (26, 27)),
-    (5, 0, 10, 10, "previous[0].q", EARLY, (26, 27)),
-    (5, 1, 0, 10, "previous[1].i", EARLY, (26, 27)),
-    (5, 1, 10, 10, "previous[1].q", EARLY, (26, 27)),
-    (6, 0, 0, 7, "symbol_index", METRIC, (26, 27)),
-    (6, 0, 7, 6, "block_count", METRIC, (26, 27)),
-    (6, 0, 13, 1, "gap", METRIC, (26, 27)),
-    (6, 0, 14, 7, "lock_count", METRIC, (26, 27)),
-    (6, 0, 21, 1, "locked", METRIC, (26, 27)),
-    (6, 0, 22, 10, "lock_timer", METRIC, (26, 27)),
-    (6, 1, 0, 4, "best_state", METRIC, (26, 27)),
-    (6, 1, 4, 10, "best_real", METRIC, (26, 27)),
-    (6, 1, 14, 10, "best_imag", METRIC, (26, 27)),
+    (4, 0, 0, 20, "timing_fraction", LOOP_READ, LOOP_WRITE),
+    (4, 0, 20, 9, "timing_base", LOOP_READ, LOOP_WRITE),
+    (4, 0, 29, 16, "timing_rate", LOOP_READ, LOOP_WRITE),
+    (4, 1, 0, 16, "carrier_phase", LOOP_READ, LOOP_WRITE),
+    (4, 1, 16, 20, "carrier_frequency", LOOP_READ, LOOP_WRITE),
+    (4, 1, 36, 1, "parity", LOOP_READ, LOOP_WRITE),
+    (4, 1, 37, 1, "restart", LOOP_READ, LOOP_WRITE),
+    (5, 0, 0, 10, "previous[0].i", PREVIOUS_READ, PREVIOUS_WRITE),
+    (5, 0, 10, 10, "previous[0].q", PREVIOUS_READ, PREVIOUS_WRITE),
+    (5, 1, 0, 10, "previous[1].i", PREVIOUS_READ, PREVIOUS_WRITE),
+    (5, 1, 10, 10, "previous[1].q", PREVIOUS_READ, PREVIOUS_WRITE),
+    (6, 0, 0, 7, "symbol_index", BOOK_READ, BOOK_WRITE),
+    (6, 0, 7, 6, "block_count", BOOK_READ, BOOK_WRITE),
+    (6, 0, 13, 1, "gap", BOOK_READ, BOOK_WRITE),
+    (6, 0, 14, 7, "lock_count", BOOK_READ, BOOK_WRITE),
+    (6, 0, 21, 1, "locked", BOOK_READ, BOOK_WRITE),
+    (6, 0, 22, 10, "lock_timer", BOOK_READ, BOOK_WRITE),
+    (6, 1, 0, 4, "best_state", BOOK_READ, BOOK_WRITE),
+    (6, 1, 4, 10, "best_real", BOOK_READ, BOOK_WRITE),
+    (6, 1, 14, 10, "best_imag", BOOK_READ, BOOK_WRITE),
 ]
 
 
