@@ -19,6 +19,11 @@ OVERRUN_BACKLOG = 120
 FIFO_WORDS = 64
 TRACEBACK_DEPTH = 64
 QUIET = 160
+# the core side of the FIFO flushes from FLUSH_STOP[0] cycles after rst_out_n falls until FLUSH_STOP[1]
+# after it rises, and a block whose FIFO grant comes in that time is lost. The grant comes GRANT_DELAY
+# cycles after the block falls due here, for the slot phase and one or two traces on its engine.
+FLUSH_STOP = (8, 8)
+GRANT_DELAY = (34, 90)
 
 REGISTER_ID = 0x000
 REGISTER_ENABLE = 0x004
@@ -133,6 +138,7 @@ class Block:
         self.emitted = {c: [] for c in range(CHANNELS)}
         self.block_cycles = {c: [] for c in range(CHANNELS)}
         self.notes = []
+        self.out_resets = []
 
     def reset_registers(self):
         self.enable = 0
@@ -334,12 +340,27 @@ class Block:
             self.probe = (signed32(new_context["carrier_frequency"], 20),
                           signed32(new_context["timing_rate"], 16),
                           (new_context["timing_fraction"] >> 4) << 16 | new_context["carrier_phase"])
-        if outputs["block_due"]:
+        if outputs["block_due"] and self.lost_in_flush(channel, cycle):
+            channel.pending_gap = True
+        elif outputs["block_due"]:
             count = len(channel.decisions) - 1
             payload = traceback_bytes(channel.decisions, channel.parities, outputs["best_state"], count)
             gap = bool(outputs["block_gap"]) or channel.pending_gap
             channel.last_block_cycle = cycle
             self.reserve(channel, cycle, payload, gap)
+
+    def lost_in_flush(self, channel, cycle):
+        for start, end in self.out_resets:
+            stop = start + FLUSH_STOP[0]
+            run = end + FLUSH_STOP[1]
+            earliest = cycle + GRANT_DELAY[0]
+            latest = cycle + GRANT_DELAY[1]
+            if stop <= earliest and latest < run:
+                self.notes.append(f"block of channel {channel.number} at cycle {cycle} lost in the flush")
+                return True
+            if latest >= stop and earliest < run:
+                raise ScenarioError(f"block of channel {channel.number} at {cycle} may or may not meet the flush")
+        return False
 
     def check_block_before_restart(self, channel, cycle):
         last = getattr(channel, "last_block_cycle", None)
@@ -369,6 +390,9 @@ class Block:
         """beats: list per clk_smp cycle of None or (channel, data).
         events: list of (cycle, kind, address, data); reads_at are register
         reads whose values are appended to results."""
+        # a flush also takes blocks that fall due just before it
+        self.out_resets = [(cycle, cycle + length) for cycle, kind, length, mask in events
+                           if kind == EVENT_RESET and mask & RESET_OUT]
         by_cycle = {}
         for event in list(events) + list(reads_at):
             by_cycle.setdefault(event[0], []).append(event)

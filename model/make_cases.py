@@ -97,8 +97,8 @@ class Scenario:
     def read(self, cycle, address, data):
         self.events.append((cycle, bk.EVENT_READ, address, data))
 
-    def reset(self, cycle, mask):
-        self.events.append((cycle, bk.EVENT_RESET, RESET_CYCLES, mask))
+    def reset(self, cycle, mask, length=RESET_CYCLES):
+        self.events.append((cycle, bk.EVENT_RESET, length, mask))
 
     def out_ready(self, cycle, level):
         self.events.append((cycle, bk.EVENT_OUT_READY, 0, level))
@@ -210,8 +210,9 @@ def small_set(name, channels, symbols, seed):
     scenario = Scenario(name)
     parity = 0
     for c in channels:
-        stream = Stream(c, symbols, seed=seed + c, first_parity=c & 1, frequency=0.0001 * (c - 2),
-                        timing=0.04 * (c - 2))
+        step = c - 2 if c < 4 else c % 4
+        stream = Stream(c, symbols, seed=seed + c, first_parity=c & 1, frequency=0.0001 * step,
+                        timing=0.04 * step)
         scenario.add(stream)
         parity |= (c & 1) << c
     return scenario, parity
@@ -266,6 +267,8 @@ def stall():
     # ninth, and the beats pause until the full FIFO has drained
     model, _, _ = simulate(scenario, cycles)
     waves = sorted(model.block_cycles[0])
+    # the second wave falls due in an rst_out_n flush and is lost, which must end its reservations
+    scenario.reset(waves[1] - 10, bk.RESET_OUT, length=160)
     scenario.out_ready(waves[2] + 400, 0)
     scenario.out_ready(waves[8] + 200, 1)
     for stream in scenario.streams.values():
@@ -273,9 +276,12 @@ def stall():
     return scenario, cycles + 1800
 
 
-def quiet_restart(name, mask, symbols=1000, seed=700):
-    scenario, parity = small_set(name, (0, 1, 2, 3), symbols, seed)
-    initial_config(scenario, 0x000F, parity, probe=3)
+def quiet_restart(name, mask, channels=(0, 1, 2, 3), begins=None, symbols=1000, seed=700):
+    scenario, parity = small_set(name, channels, symbols, seed)
+    for c, begin in (begins or {}).items():
+        scenario.streams[c].begin = begin
+    enable = sum(1 << c for c in channels)
+    initial_config(scenario, enable, parity, probe=3)
     first = 6400
     starts = {}
     for stream in scenario.streams.values():
@@ -285,7 +291,8 @@ def quiet_restart(name, mask, symbols=1000, seed=700):
     after = moment + RESET_CYCLES
     scenario.read(after, bk.REGISTER_ID, 0)
     scenario.read(after, bk.REGISTER_PARITY, 0)
-    beats = {c: sum(1 for t in range(starts[c]) if t % bk.CHANNELS == c) for c in scenario.streams}
+    beats = {c: sum(1 for t in range(stream.begin, starts[c]) if t % bk.CHANNELS == c)
+             for c, stream in scenario.streams.items()}
     restart_parity = 0
     for c, stream in scenario.streams.items():
         restart_parity |= stream.parity_at(beats[c]) << c
@@ -294,7 +301,7 @@ def quiet_restart(name, mask, symbols=1000, seed=700):
             if address != bk.REGISTER_ENABLE and address != bk.REGISTER_PARITY:
                 scenario.write(after + 60, address, data)
         scenario.write(after + 120, bk.REGISTER_PARITY, restart_parity)
-        scenario.write(after + 180, bk.REGISTER_ENABLE, 0x000F)
+        scenario.write(after + 180, bk.REGISTER_ENABLE, enable)
     elif mask & bk.RESET_SMP:
         # the restart begins on the first beat after the reset, symbol beats[c]
         scenario.write(moment - 200, bk.REGISTER_PARITY, restart_parity)
@@ -302,7 +309,9 @@ def quiet_restart(name, mask, symbols=1000, seed=700):
 
 
 def reset_smp():
-    return quiet_restart("reset_smp", bk.RESET_SMP)
+    # channel 8 starts 57 rounds after channel 9, so that engine 4 takes its first block, with
+    # out_gap, while it traces channel 9's third block, without
+    return quiet_restart("reset_smp", bk.RESET_SMP, channels=(0, 1, 2, 3, 8, 9), begins={8: 57 * bk.CHANNELS})
 
 
 def reset_core():
