@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+BUILD := build/flow
+RESULTS := $(BUILD)/results/asap7/dem/base
+REPORTS := $(BUILD)/reports/asap7/dem/base
+
+# the platform sets its own list, so the flow's is given on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+PLACED := $(RESULTS)/3_place.odb
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final signoff
+
+synth:
+	$(ORFS) synth
+	UNIT_STAGE=1_synth $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=1_synth_units
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	UNIT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=3_place_units
+	IMAGE_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_dump.tcl RUN_LOG_NAME_STEM=3_place_image
+	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(REPORTS)/3_place_layout.tsv -rd png=$(REPORTS)/3_place.png
+
+# through global placement, then the constraint, macro and supply checks
+flow-ci:
+	@start=$$(date +%s); \
+	$(ORFS) $(CURDIR)/$(GLOBAL_PLACED) && \
+	$(MAKE) --no-print-directory ci-checks && \
+	echo "flow-ci: $$(( $$(date +%s) - start )) s"
+
+ci-checks:
+	CI_SDC=$(CURDIR)/constraints/dem_flow.sdc CI_LAYOUT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_flow
+	CI_SDC=$(CURDIR)/constraints/dem_func.sdc CI_LAYOUT=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func
+	CI_SDC=$(CURDIR)/constraints/dem_shift.sdc CI_LAYOUT=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift
+
+EARLY_ODB ?= $(PLACED)
+early:
+	test -f $(EARLY_ODB)
+	signoff run signoff/dem.toml --early $(EARLY_ODB) --out $(BUILD)/early -j $(NUM_CORES)
+
+CHECK_ODB ?= $(CURDIR)/$(PLACED)
+check-floorplan:
+	test -f $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+ci:
+	signoff run signoff/dem.toml --only lock,design,bench
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/$(GLOBAL_PLACED)
+
+cts route final signoff:
+	@echo "$@: not yet part of this flow"; exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,65 @@
+export DESIGN_NAME = dem
+export DESIGN_NICKNAME = dem
+export PLATFORM = asap7
+
+DEM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DEM_FLOW = $(DEM_ROOT)/flow/scripts
+export WORK_HOME ?= $(DEM_ROOT)/build/flow
+export NUM_CORES ?= 8
+
+# sources
+RTL_FILES ?= $(sort $(wildcard $(DEM_ROOT)/rtl/*.sv)) $(sort $(wildcard $(DEM_ROOT)/rtl/macros/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(DEM_ROOT)/constraints/dem_flow.sdc
+
+# macros, taken from the kit as they are
+DEM_MACROS = fakeregfile_128x64 fakeregfile_32x46 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(DEM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DEM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan: a 4:1 strip at 53% utilization. The first placement, on 302.4 x 75.6 um, held
+# 9,063 um2 of cells and taps beside 4,882 um2 of macros, which asks for 26,311 um2 of core.
+# The edges sit on multiples of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet, so that
+# macros flush with an edge keep their pins on track.
+export CORE_WIDTH ?= 328.32
+export CORE_HEIGHT ?= 79.92
+export CORE_MARGIN_X = 2.16
+export CORE_MARGIN_Y = 2.16
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export MACRO_HALO = 2.0
+export MACRO_PLACEMENT_TCL = $(DEM_FLOW)/macro_placement.tcl
+export POST_FLOORPLAN_TCL = $(DEM_FLOW)/scan_replace.tcl
+export TAPCELL_TCL = $(DEM_FLOW)/tapcell.tcl
+export PDN_TCL = $(DEM_FLOW)/pdn.tcl
+
+# placement: chains are stitched once the cells have locations
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DEM_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(DEM_FLOW)/pin_placement.tcl
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DEM_FLOW)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(DEM_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(DEM_FLOW)/report_placed.tcl
+
+# clock tree and routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 20
+export PRE_FINAL_REPORT_TCL = $(DEM_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
