@@ -81,6 +81,10 @@ each reset does to the rest of the block is given in the Dansville-DEM
 specification, section Resets and mode changes, and its outcome for requests
 in flight under Meeting requests below.
 
+At power-up all four reset inputs must be low together for at least 80 ns
+while every clock runs. The output FIFO clears its pointers by the flush
+handshake between its two sides, which needs both sides in reset at once.
+
 Sample bus
 ==========
 
@@ -260,9 +264,11 @@ specification, section Pipeline and context round trip).
        bytes resume only after channels are enabled again.
    * - rst_out_n while blocks are queued (FIFO flush)
      - out_valid falls and the queued words are lost. The channels keep
-       running. Blocks that fall due until the flush completes are dropped
-       without setting DROPPED. The next block of every channel carries
-       out_gap.
+       running. A block whose word is not yet in the FIFO when the flush
+       starts, or that falls due before the flush completes, is dropped
+       without setting DROPPED, and its FIFO reservation ends with it, so the
+       FIFO takes 64 words again after the flush. The next block of every
+       channel carries out_gap.
    * - rst_cfg_n with a register request in flight
      - A request accepted before the reset completes in the core exactly once,
        and only its acknowledge is lost. A request not yet accepted is never

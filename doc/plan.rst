@@ -500,8 +500,10 @@ high, and WAIT with its flag low. It sees the other side's flag through a
 
 #. A side in RUN goes to FLUSH on its own reset or when it first sees the
    other side's flag.
-#. In FLUSH it clears its own pointer when it first sees the other side's
-   flag, and goes to WAIT once the pointer is cleared and it is out of reset.
+#. In FLUSH it clears its own pointer in every cycle in which it sees the
+   other side's flag, and goes to WAIT once the pointer is cleared and it is
+   out of reset. Clearing again changes nothing in operation, and it clears a
+   pointer that powered up with a random value.
 #. In WAIT it returns to RUN when the settled copy of the other side's flag
    is low, or to FLUSH on a new reset of its own.
 
@@ -562,11 +564,13 @@ disable     Channel 2 disabled mid-stream and enabled   Pending block dropped, b
             again, PARITY rewritten for the restart     after the cold start
 overrun     Channel 1 also takes the idle cycles of     OVERRUN. Relaxed check of
             channels 4 to 15 for 400 cycles             channel 1 after the burst
-stall       All 16 channels, out_ready low for six      DROPPED = 0xFFFF, out_gap on
-            waves of 16 blocks                          the next block, offer held
+stall       All 16 channels; an rst_out_n of 160        DROPPED = 0xFFFF, out_gap on
+            cycles loses the second wave, then          the next block, offer held,
+            out_ready low for six waves of 16 blocks    64 words after the flush
 reset_smp   rst_smp_n alone for 100 clk_smp cycles in   Restart of every enabled
             a pause of all beats, PARITY set for the    channel from sample 0 with
-            restart                                     out_gap, an access right after
+            restart; channels 0 to 3, 8 and 9, with     out_gap, an access right
+            channel 8 starting 57 rounds after 9        after, gap flags per channel
 reset_core  rst_core_n alone with out_ready low and a   Word on offer delivered, every
             byte on offer, configuration written again  register's default in the first
                                                         accesses, relaxed flush check
