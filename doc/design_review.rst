@@ -174,4 +174,7 @@ These cases were found by reading the specification. Nothing was run.
        give 0x93 one way and 0xC6 the other.
      - Settled by the byte-order rule. The oldest symbol is in out_data[7:6]
        and u is written as its value, with alpha = 2u - 3.
-     - Bench run workload, bit for bit against the model
+     - Bench run workload, bit for bit against the model, and
+       ``model/check_byte_order.py``, which unpacks the workload's bytes by
+       this rule and finds the transmitted symbols after lock on every
+       channel (it fails with the other order)
