@@ -51,7 +51,9 @@ check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 ci:
-	signoff run signoff/dem.toml --only lock,design,bench
+	cd model && python3 tables.py --check && python3 check_model.py && python3 check_byte_order.py
+	python3 model/make_cases.py && git diff --exit-code --stat tests/cases
+	signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/$(GLOBAL_PLACED)
