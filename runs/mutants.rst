@@ -3,7 +3,7 @@ Mutants
 
 ``signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants -j 6``
 on commit ba4f0d4 drew 50 mutants of the RTL (30 over all modules, 20 more in
-control logic). The bench caught 29 of the 30 and 18 of the 20 (bars: 85%
+control logic). The bench caught 28 of the 30 and 19 of the 20 (bars: 85%
 and 70%); lines and branches were both 95.5% covered. The run took 4 min 51 s.
 
 The first draw, on the bench before its mutant work, left eight survivors.

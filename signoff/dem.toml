@@ -2,6 +2,9 @@ include = "signoff/dem.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_smp is divided from the PLL that gives clk_core, edge-aligned with it and timed both ways
+related_clocks = [["clk_core", "clk_smp"]]
+
 [files]
 synth = "build/flow/results/asap7/dem/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dem/base/6_final.odb"
@@ -36,3 +39,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after floorplan and global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.out_flush", "u_output_fifo.core_flush", "u_register_port.request_level", "u_registers.acknowledge_level"]
+reason = "two-flop synchronizers: the FIFO's Gray pointers and flush flags between clk_core and clk_out, the register port's request and acknowledge levels between clk_cfg and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_wdata"]
+reason = "held by the register port while its request level is up, and taken in clk_core only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.acknowledge_rdata"]
+reason = "held while the acknowledge level is up, and taken in clk_cfg only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_out_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken only by the two-flop reset synchronizer of its own domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches hold the scan bit for half a cycle where a chain changes clock domain"
