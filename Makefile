@@ -58,8 +58,34 @@ ci:
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/$(GLOBAL_PLACED)
 
-cts route final signoff:
-	@echo "$@: not yet part of this flow"; exit 1
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+SIGNOFF_OUT ?= build/signoff/dem
+SIGNOFF_JOBS ?= 4
+
+# a clean rebuild of the level to GDS, then the whole sign-off and the project's own checks
+signoff:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	signoff run signoff/dem.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); \
+	status=$$?; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
+	else echo "own-checks: scripts/checks.mk is missing"; status=1; fi; \
+	exit $$status
+
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -57,9 +57,22 @@ export POST_GLOBAL_PLACE_TCL = $(DEM_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(DEM_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(DEM_FLOW)/report_placed.tcl
 
-# clock tree and routing
+# clock tree: timing is repaired in the hook, once the port budgets are read against the tree
+export DEM_FLOW
+export DEM_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DEM_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(DEM_FLOW)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+
+# routing: signals on M2 to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export HOLD_SLACK_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(DEM_FLOW)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DEM_FLOW)/grt_finish.tcl
+
+# final report
 export PRE_FINAL_REPORT_TCL = $(DEM_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(DEM_FLOW)/final_timing.tcl
 export SKIP_REPORT_METRICS = 1

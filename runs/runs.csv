@@ -1,2 +1,3 @@
-run,rtl,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,drc,cell_area_um2,cells,utilization_pct,note
-first_placement,db4acee,3_place,0 (worst +27.5),0,-13.6,,,9039,71509,53.1,ideal clocks; estimated parasitics; includes 4608 taps
+run,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2
+e3d8c7f-a,cts (stopped after hold repair),0.000,0.000,0.000,,,
+e3d8c7f-b,global route (detailed route stopped),0.000,0.000,0.000,0,,9560.1

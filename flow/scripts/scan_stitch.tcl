@@ -116,6 +116,24 @@ proc slices {insts chains} {
   return $result
 }
 
+# no domain's stretch of a chain ends on a synchronizer's first stage, since the lockup latch or
+# scan output behind it would be a second load on that stage: one other flip-flop moves to the end
+proc clear_end {members first_stages chain} {
+  if {![llength $members]} {
+    return $members
+  }
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![dict exists $first_stages [lindex $members $index]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 953 "a stretch of scan chain $chain holds only synchronizer first stages"
+  }
+  set keep [lindex $members $index]
+  return [concat [lreplace $members $index $index] [list $keep]]
+}
+
 set chain_members [lrepeat $chains {}]
 foreach domain $domain_order {
   if {![dict exists $flops $domain]} {
@@ -123,6 +141,7 @@ foreach domain $domain_order {
   }
   set chain 0
   foreach slice [slices [dict get $flops $domain] $chains] {
+    set slice [clear_end $slice $first_stages $chain]
     lset chain_members $chain [concat [lindex $chain_members $chain] $slice]
     incr chain
   }
@@ -176,20 +195,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {![llength $members]} {
     utl::error FLW 952 "scan chain $chain is empty"
   }
-
-  # no chain ends on a synchronizer's first stage: move one such flip-flop back from the end
-  set last_index [expr {[llength $members] - 1}]
-  for {set index $last_index} {$index >= 0} {incr index -1} {
-    if {![dict exists $first_stages [lindex $members $index]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    utl::error FLW 953 "scan chain $chain holds only synchronizer first stages"
-  }
-  set keep [lindex $members $index]
-  set members [lreplace $members $index $index]
-  lappend members $keep
 
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_domain ""
