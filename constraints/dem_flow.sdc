@@ -27,7 +27,8 @@ source /opt/signoff/sdc.tcl
 set smp_clock [at_mean_arrival clk_smp]
 set smp_inputs [get_ports {smp_valid smp_channel[*] smp_data[*]}]
 set_input_delay {*}$smp_clock -max 1000 $smp_inputs
-set_input_delay {*}$smp_clock -min 60 $smp_inputs
+# hold is repaired against the shift mode's earliest arrival of 0 ps, tighter than the functional 60 ps
+set_input_delay {*}$smp_clock -min 0 $smp_inputs
 
 # decided bytes
 set out_clock [at_mean_arrival clk_out]

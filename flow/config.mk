@@ -57,6 +57,11 @@ export POST_GLOBAL_PLACE_TCL = $(DEM_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(DEM_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(DEM_FLOW)/report_placed.tcl
 
+# repair_design keeps slew 20% under the Liberty limit: with none, 22 high-fanout pins ended
+# within 4 ps over 320 ps once extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree: timing is repaired in the hook, once the port budgets are read against the tree
 export DEM_FLOW
 export DEM_SDC = $(SDC_FILE)

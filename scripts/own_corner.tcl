@@ -39,8 +39,12 @@ if {[file exists $spef]} {
   read_spef $spef
   set parasitics "SPEF [file tail $spef]"
 } elseif {$routed} {
+  # the extraction reaches the timer only through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OWN_DIR)/extracted_$corner.spef
+  read_spef $::env(OWN_DIR)/extracted_$corner.spef
+  file delete $::env(OWN_DIR)/extracted_$corner.spef
   set parasitics "extracted from the routing"
 } else {
   set_wire_rc -clock -layer M5

@@ -6,30 +6,29 @@ proc dem_instance_names {} {
   return $names
 }
 
-# the pin that a chain of hold buffers ends on, found by following the buffers forward, or "port"
-proc dem_hold_load {inst} {
-  for {set depth 0} {$depth < 100} {incr depth} {
+# the pins that a tree of hold buffers serves, found by following the buffers forward; "port" for
+# an output port
+proc dem_hold_loads {inst} {
+  set loads {}
+  set pending [list $inst]
+  while {[llength $pending] && [llength $loads] < 64} {
+    set pending [lassign $pending inst]
     set net [[$inst findITerm Y] getNet]
     if {[llength [$net getBTerms]]} {
-      return port
+      lappend loads port
     }
-    set next ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
+        lappend pending [$iterm getInst]
       } else {
-        return $iterm
+        lappend loads $iterm
       }
     }
-    if {$next eq ""} {
-      return ""
-    }
-    set inst $next
   }
-  return ""
+  return $loads
 }
 
 # endpoints of hold paths from the input ports, and from any other clock, found once for all buffers
@@ -53,12 +52,9 @@ proc dem_hold_classes {} {
   }
 }
 
-# the cause of a hold buffer, from the pin that its chain serves
-proc dem_hold_cause {inst} {
-  set load [dem_hold_load $inst]
-  if {$load eq ""} {
-    return register
-  }
+# the cause of a hold buffer, from the pins that it serves: ports first, then scan inputs, the
+# crossing and macro pins
+proc dem_load_cause {load} {
   if {$load eq "port"} {
     return port
   }
@@ -75,6 +71,16 @@ proc dem_hold_cause {inst} {
   }
   if {[$load_master isBlock]} {
     return macro
+  }
+  return register
+}
+
+proc dem_hold_cause {inst} {
+  set causes [lmap load [dem_hold_loads $inst] {dem_load_cause $load}]
+  foreach cause {port scan crossing macro} {
+    if {$cause in $causes} {
+      return $cause
+    }
   }
   return register
 }
