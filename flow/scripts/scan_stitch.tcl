@@ -186,8 +186,8 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
 set latches 0
 
-# chain order for the shift simulation. In the kit's Liberty, SDFH's QN follows SI without
-# inversion (its Verilog model inverts), so each chain shifts true data in that view.
+# chain order for the shift simulation. SDFH gives only QN, which is the inverse of SI in shift
+# in both the kit's Liberty and its Verilog model, so a chain of odd length comes out inverted.
 set order [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
