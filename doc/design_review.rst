@@ -63,8 +63,9 @@ First review
        and pointer in either order, withdraws out_valid and can read a stale
        word.
      - Serious
-     - Flush handshake. A side in reset keeps its pointer until the other side
-       answers, and the out side finishes the word it holds.
+     - Flush by reset flags (changed, see Changes after the review). Each
+       side holds its pointer at 0 while it sees the other side's reset, and
+       the out side finishes the word it holds.
      - Bench runs reset_core and reset_out with a byte on offer
    * - 7
      - rst_out_n alone while a block waits in the FIFO. The next block of that
@@ -114,7 +115,7 @@ First review
 Changes after the review
 ========================
 
-Design work changed the reviewed architecture in one place. A change of this
+Design work changed the reviewed architecture in two places. A change of this
 kind goes back to the review.
 
 .. list-table::
@@ -140,6 +141,20 @@ kind goes back to the review.
        shrinks from about 530 to 403 of its 644 bits.
      - Bench run offsets (bit-exact status compare, probe registers
        included)
+     - Change to the plan, to be reviewed again
+   * - 2
+     - Fix of finding 6. Each side of the output FIFO sends its own reset,
+       registered, as its flush flag, holds its pointer at 0 while it is in
+       reset or sees the other side's flag, and stays stopped for a fixed
+       count after its own reset (32 clk_core or 7 clk_out cycles). The
+       three-state handshake is gone.
+     - The handshake's states had no reset, so the four-state reset
+       simulation of the final netlist showed out_valid, out_data,
+       out_channel and out_gap unknown after reset. A reset of them could
+       deadlock the handshake when one side's flag level was cut short. The
+       new flush also needs no minimum clk_out rate.
+     - Bench runs reset_core and reset_out, the assertion that both pointers
+       are 0 when the core side starts, and the four-state reset simulation
      - Change to the plan, to be reviewed again
 
 Second review

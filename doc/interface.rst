@@ -17,8 +17,7 @@ Name         Dir  Width  Clock    Meaning
 clk_core     in   1               Core clock, 850 MHz
 clk_smp      in   1               Sample clock, 425 MHz, edge-aligned with
                                   clk_core
-clk_out      in   1               Output clock, 200 MHz, asynchronous, at
-                                  least about 107 MHz for the FIFO flush
+clk_out      in   1               Output clock, 200 MHz, asynchronous
 clk_cfg      in   1               Register clock, 100 MHz, asynchronous
 rst_core_n   in   1      async    Reset of the clk_core domain, active low
 rst_smp_n    in   1      async    Reset of the clk_smp domain, active low
@@ -82,8 +81,9 @@ specification, section Resets and mode changes, and its outcome for requests
 in flight under Meeting requests below.
 
 At power-up all four reset inputs must be low together for at least 80 ns
-while every clock runs. The output FIFO clears its pointers by the flush
-handshake between its two sides, which needs both sides in reset at once.
+while every clock runs. Each side of the output FIFO then clears its pointer
+under its own reset and holds it while it sees the other side's reset
+(Dansville-DEM specification, section Resets and mode changes).
 
 Sample bus
 ==========

@@ -493,30 +493,36 @@ configuration, the symbol count restarts, the RETRIES bit sets and the next
 byte carries out_gap. The lock detector and N are given in Datapath
 arithmetic, section Lock detector.
 
-A FIFO flush is a handshake between the two sides of the FIFO
-(``dem_output_fifo``). Each side has three states: RUN, FLUSH with its flag
-high, and WAIT with its flag low. It sees the other side's flag through a
-``dem_sync`` and one more settled stage.
+A FIFO flush follows a reset of either side of the FIFO (``dem_output_fifo``).
+Each side sends its own synchronized reset, registered, as its flush flag, and
+sees the other side's flag through a ``dem_sync``. Neither side keeps a
+handshake state, so a reset leaves every register of the flush in a known
+state.
 
-#. A side in RUN goes to FLUSH on its own reset or when it first sees the
-   other side's flag.
-#. In FLUSH it clears its own pointer in every cycle in which it sees the
-   other side's flag, and goes to WAIT once the pointer is cleared and it is
-   out of reset. Clearing again changes nothing in operation, and it clears a
-   pointer that powered up with a random value.
-#. In WAIT it returns to RUN when the settled copy of the other side's flag
-   is low, or to FLUSH on a new reset of its own.
+#. The core side stops, and holds its write pointer at 0, while it is in reset
+   or sees the out side's flag. After its own reset it stays stopped for 32
+   more clk_core cycles.
+#. The out side stops, and holds its read pointer at 0, while it is in reset
+   or sees the core side's flag. After its own reset it stays stopped for 7
+   more clk_out cycles.
 
-A side therefore clears its pointer only after the other side has raised its
-flag and stopped using that pointer. Each level of the core side's flag lasts
-at least 32 clk_core cycles (37.6 ns) and each level of the out side's flag
-at least one clk_out cycle, so that the other side sees it. This needs clk_out
-to run at about 107 MHz or more. Outside RUN the core side writes nothing to
-the FIFO, discards the words that the engines deliver, releases their
-reservations and keeps the pending gap flags of all 16 channels set, because
-the queued blocks are lost. The out side fetches no new word but still sends
-the word it holds under valid/ready, so out_valid never falls before a
-transfer except under the out side's own reset.
+A reset input is held low for at least 8 cycles of the slowest clock that
+observes it, so the other side sees the flag and stops. A side that was reset
+starts only once the other side's cleared pointer has come back through its
+synchronizer. After a reset of clk_core alone, the out side clears its read
+pointer within three clk_out cycles of the core side's flag, and the core side
+sees it three clk_core cycles later, while the core side stays stopped for at
+least 8 clk_out cycles and 32 clk_core cycles. After a reset of clk_out alone,
+the core side's write pointer reaches the out side within three clk_out cycles
+and five clk_core cycles of the flag, while the out side stays stopped for at
+least 15 clk_out cycles. Both hold for any clk_out slower than clk_core. An
+assertion in ``dem_output_fifo`` checks that both pointers are 0 whenever the
+core side starts. While stopped, the core side writes nothing to the FIFO,
+discards the words that the engines deliver, releases their reservations and
+keeps the pending gap flags of all 16 channels set, because the queued blocks
+are lost. While stopped, the out side fetches no new word but still sends the
+word it holds under valid/ready, so out_valid never falls before a transfer
+except under the out side's own reset.
 
 Verification
 ============
