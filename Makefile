@@ -13,23 +13,43 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 PLACED := $(RESULTS)/3_place.odb
 GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final signoff
+.PHONY: inputs synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final signoff
 
-synth:
+# the flow goes by file dates, so a stage whose inputs changed in content is removed first
+SYNTH_INPUTS := rtl flow/config.mk constraints/dem_flow.sdc
+LAYOUT_INPUTS := flow constraints
+input_hash = $$(find $(1) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-16)
+
+inputs:
+	@mkdir -p $(BUILD)
+	@hash=$(call input_hash,$(SYNTH_INPUTS)); \
+	if [ "$$(cat $(BUILD)/synth.inputs 2>/dev/null)" != "$$hash" ]; then \
+	  echo "synthesis inputs changed: removing every stage"; \
+	  rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects; \
+	fi; \
+	echo $$hash > $(BUILD)/synth.inputs
+	@hash=$(call input_hash,$(LAYOUT_INPUTS)); \
+	if [ "$$(cat $(BUILD)/layout.inputs 2>/dev/null)" != "$$hash" ]; then \
+	  echo "layout inputs changed: removing the stages from floorplan on"; \
+	  rm -rf $(RESULTS)/[2-6]_* $(BUILD)/logs/asap7/dem/base/[2-6]_*; \
+	fi; \
+	echo $$hash > $(BUILD)/layout.inputs
+
+synth: inputs
 	$(ORFS) synth
 	UNIT_STAGE=1_synth $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=1_synth_units
 
-floorplan:
+floorplan: inputs
 	$(ORFS) floorplan
 
-place:
+place: inputs
 	$(ORFS) place
 	UNIT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=3_place_units
 	IMAGE_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_dump.tcl RUN_LOG_NAME_STEM=3_place_image
 	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(REPORTS)/3_place_layout.tsv -rd png=$(REPORTS)/3_place.png
 
 # through global placement, then the constraint, macro and supply checks
-flow-ci:
+flow-ci: inputs
 	@start=$$(date +%s); \
 	$(ORFS) $(CURDIR)/$(GLOBAL_PLACED) && \
 	$(MAKE) --no-print-directory ci-checks && \
@@ -58,13 +78,13 @@ ci:
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/$(GLOBAL_PLACED)
 
-cts:
+cts: inputs
 	$(ORFS) cts
 
-route:
+route: inputs
 	$(ORFS) route
 
-final:
+final: inputs
 	$(ORFS) finish
 
 SIGNOFF_OUT ?= build/signoff/dem
