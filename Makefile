@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 PLACED := $(RESULTS)/3_place.odb
 GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: inputs synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final signoff
+.PHONY: inputs synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final signoff handoff
 
 # the flow goes by file dates, so a stage whose inputs changed in content is removed first
 SYNTH_INPUTS := rtl flow/config.mk constraints/dem_flow.sdc
@@ -89,6 +89,7 @@ final: inputs
 
 SIGNOFF_OUT ?= build/signoff/dem
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 # a clean rebuild of the level to GDS, then the whole sign-off and the project's own checks
 signoff:
@@ -99,11 +100,28 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
-	signoff run signoff/dem.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); \
+	signoff run signoff/dem.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
 	else echo "own-checks: scripts/checks.mk is missing"; status=1; fi; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# hand-off views of the final database: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+
+handoff:
+	test -f $(RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/dem_$$corner.lib $(HANDOFF)/dem_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/dem.lef $(HANDOFF)/dem.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/dem.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/dem.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/dem.spef
+	cp constraints/dem_func.sdc constraints/dem_shift.sdc $(HANDOFF)/
 
 -include scripts/checks.mk
 
