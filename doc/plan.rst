@@ -567,7 +567,10 @@ enable_odd  Channels 0 to 3 run. Channel 5 is enabled   Retry after 768 symbols,
             mid-stream on an odd symbol with PARITY     RETRIES, lock, bytes from the
             even                                        out_gap byte on
 disable     Channel 2 disabled mid-stream and enabled   Pending block dropped, bytes
-            again, PARITY rewritten for the restart     after the cold start
+            again, PARITY rewritten for the restart.    after the cold start, seven
+            Channels 1 to 3 then stop and are           FIFO words in a row from
+            disabled, and channel 0 runs alone for      engine 0
+            seven blocks
 overrun     Channel 1 also takes the idle cycles of     OVERRUN. Relaxed check of
             channels 4 to 15 for 400 cycles             channel 1 after the burst
 stall       All 16 channels; an rst_out_n of 160        DROPPED = 0xFFFF, out_gap on

@@ -116,7 +116,7 @@ def initial_config(scenario, enable, parity, channel_config=None, probe=0):
 
 def even_pause(scenario, stream, first, last):
     """Pause a channel so that it stops on an even beat count (a word)."""
-    beats = sum(1 for t in range(stream.begin, first) if t % bk.CHANNELS == stream.channel)
+    beats = sum(1 for t in range(stream.begin, first) if t % bk.CHANNELS == stream.channel and not stream.paused(t))
     if beats % 2:
         first += bk.CHANNELS
     stream.pauses.append((first, last))
@@ -240,7 +240,12 @@ def disable():
     restart_parity = (parity & ~(1 << 2)) | (stream.parity_at(beats) << 2)
     scenario.write(first + 600, bk.REGISTER_PARITY, restart_parity)
     scenario.write(first + 800, bk.REGISTER_ENABLE, 0x000F)
-    return scenario, 16 * 1000 + 1200 + TAIL_CYCLES
+
+    # channels 1 to 3 stop and are disabled, so that engine 0 alone writes the last seven blocks of channel 0
+    cycles = 16 * 1000 + 1200 + TAIL_CYCLES
+    last = max(even_pause(scenario, scenario.streams[c], 12800, cycles) for c in (1, 2, 3))
+    scenario.write(last + 200, bk.REGISTER_ENABLE, 0x0001)
+    return scenario, cycles
 
 
 def overrun():

@@ -56,3 +56,35 @@ were identical.
        registers hold it in both cycles, and held in cycles 25 and 26
        instead of 26 and 27. It is read only in cycle 26, for the macro 6
        write.
+
+Draw after the RTL clean-up
+---------------------------
+
+The RTL changes of commit 82827f5 (the FIFO flush on reset flags and the
+removal of registers that synthesis merged) moved line numbers, so the same
+command drew a new set. On 82827f5 the bench caught 28 of 30 and 18 of 20,
+with 97.2% of lines and 96.2% of branches covered. The three survivors above
+came again (``timer_held[4]`` now at line 111). One is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why no test catches it
+   * - ``dem_output_fifo.sv:130``, the ``searching = 1'b0`` constant
+       inverted in the offset-6 step of the write arbiter
+     - The arbiter goes on searching after the engine six places on, so an
+       eligible engine seven or eight places on wins instead. Every request
+       is still granted, one word a cycle, and only the order between
+       engines changes. The specification leaves that order free
+       (Dansville-DEM interface, section Meeting requests), so a test that catches this
+       mutant would check unspecified behaviour. Its port traces were not
+       compared; this rests on reading the arbiter.
+
+The ``disable`` run gained a phase in which channel 0 runs alone for seven
+blocks, so that one engine writes the FIFO several times in a row. An
+arbiter that could not grant the engine granted last stalls there. That
+fault was already caught by the ``disable``, ``overrun``, ``reset_smp`` and
+``lock_loss`` runs; the phase catches it on its own. The coverage and mutant
+figures were the same with and without the phase.
