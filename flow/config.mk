@@ -65,7 +65,9 @@ export CAP_MARGIN = 20
 # clock tree: timing is repaired in the hook, once the port budgets are read against the tree
 export DEM_FLOW
 export DEM_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT BUFx16f builds the register tree one level shallower than BUFx12, for about 20 ps less
+# insertion at SS; the macro branches use RVT cells of their own
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DEM_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(DEM_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

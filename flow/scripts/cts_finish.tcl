@@ -1,138 +1,61 @@
 source $::env(DEM_FLOW)/clock_report.tcl
-set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the clock port that feeds a tree buffer, or nothing when a clock gate lies between them
-proc tree_root {inst} {
-  while {1} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-  }
-}
-
-# leaf buffers of the ungated register trees, by clock port
-set leaf_buffers [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set buffer [$driver getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]] && ![dict exists $leaf_buffers [$buffer getName]]} {
-      dict set leaf_buffers [$buffer getName] [tree_root $buffer]
-    }
-  }
-}
-
-# each macro gets a buffer of its own on the net two levels above the nearest leaf of its clock,
-# so that it leads the registers by about one tree level; a direct tap would slow that branch,
-# because a macro clock pin loads it like fifty flip-flops
-set macro_taps [dict create]
-foreach entry $::dem_macro_clock_pins {
-  lassign $entry inst_name pin_name root_net
-  dict lappend macro_taps [list $inst_name $root_net] $pin_name
-}
-dict for {key pin_names} $macro_taps {
-  lassign $key inst_name root_net
-  set inst [$block findInst $inst_name]
-  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e30
-  dict for {buffer_name root} $leaf_buffers {
-    if {$root ne $root_net} {
-      continue
-    }
-    set buffer [$block findInst $buffer_name]
-    set location [$buffer getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 941 "no leaf buffer of $root_net for $inst_name"
-  }
-  set tap_net [[$best findITerm A] getNet]
-  set driver [$tap_net getFirstOutput]
-  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-    set tap_net [[[$driver getInst] findITerm A] getNet]
-  }
-  set buffer_name [string map {/ _ \\ {} [ {} ] {} . _} $inst_name]_${root_net}_tap
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $buffer_name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $buffer_net
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $buffer_net
-  }
-  utl::info FLW 942 "$inst_name $pin_names on [$tap_net getName] through $buffer_name"
-}
-estimate_parasitics -placement
-
 # every other clock is padded at its root to the insertion of clk_core: clk_smp to keep the crossing's
-# skew small, clk_out and clk_cfg because scan shift runs all four clocks as one synchronous group
-proc mean_latencies {corner} {
-  set means [dict create]
+# skew small, clk_out and clk_cfg because scan shift runs all four clocks as one synchronous group.
+# clk_smp is matched on the middle of its range rather than its mean, since the crossing's skew and
+# the insertion limit are both set by the extreme sinks.
+proc clock_latencies {corner} {
+  set figures [dict create]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set times {}
     dict for {pin corners} $pins {
       lappend times [dict get $corners $corner]
     }
-    dict set means $clock [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times] * 1e12}]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times] * 1e12}]
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
+    dict set figures $clock [list $mean $middle]
   }
-  return $means
+  return $figures
 }
 
-proc pad_clock {clock count} {
+proc clock_gap {figures clock} {
+  set measure [expr {$clock eq "clk_smp" ? 1 : 0}]
+  return [expr {[lindex [dict get $figures clk_core] $measure] - [lindex [dict get $figures $clock] $measure]}]
+}
+
+proc pad_clock {clock first count} {
   set block [ord::get_db_block]
   set port [$block findBTerm $clock]
   set box [[lindex [$port getBPins] 0] getBBox]
   set location [list [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}] [ord::dbu_to_microns [$box yMin]]]
-  for {set pad 0} {$pad < $count} {incr pad} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
+  for {set pad $first} {$pad < $first + $count} {incr pad} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$port getNet] getName] -location $location \
       -buffer_name ${clock}_pad_$pad -net_name ${clock}_pad_net_$pad
   }
 }
 
-# one pad is about 24 ps at the slow corner
-set pad_delay 24.0
-set means [mean_latencies slow]
-foreach clock {clk_smp clk_out clk_cfg} {
-  pad_clock $clock [expr {max(0, int(round(([dict get $means clk_core] - [dict get $means $clock]) / $pad_delay)))}]
+# pads are SLVT like the tree, so that a padded clock keeps its place against clk_core at FF as
+# well; one is about 20 ps at the slow corner, and a second round takes up what the first missed
+set pad_delay 20.0
+set pads [dict create clk_smp 0 clk_out 0 clk_cfg 0]
+for {set round 0} {$round < 2} {incr round} {
+  set figures [clock_latencies slow]
+  foreach clock {clk_smp clk_out clk_cfg} {
+    set count [expr {max(0, int(round([clock_gap $figures $clock] / $pad_delay)))}]
+    pad_clock $clock [dict get $pads $clock] $count
+    dict incr pads $clock $count
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
-set means [mean_latencies slow]
+set figures [clock_latencies slow]
 foreach clock {clk_smp clk_out clk_cfg} {
-  set gap [expr {[dict get $means clk_core] - [dict get $means $clock]}]
-  utl::info FLW 943 "$clock trails clk_core by [format %.1f $gap] ps at the slow corner"
+  utl::info FLW 943 "$clock trails clk_core by [format %.1f [clock_gap $figures $clock]] ps at the slow corner"
 }
+
+# the macros join after the padding, so that a clk_smp macro can tap the pad chain
+source $::env(DEM_FLOW)/macro_clock_taps.tcl
 global_connect
 dem_clock_report $::env(REPORTS_DIR)/4_cts_clock_tree.rpt
 
