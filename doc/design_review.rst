@@ -79,8 +79,8 @@ First review
      - Serious
      - Every clock gate's enable includes its domain's synchronized reset.
      - Bench runs reset_core and registers (every register's default in the
-       first accesses after rst_core_n). The four-state reset simulation is
-       not yet written.
+       first accesses after rst_core_n), and the four-state reset
+       simulation of the final netlist (own check reset-x)
    * - 9
      - On a saturated bus a channel 100 ppm fast overruns after about 22.6 ms.
      - Minor
@@ -115,7 +115,7 @@ First review
 Changes after the review
 ========================
 
-Design work changed the reviewed architecture in two places. A change of this
+Design work changed the reviewed architecture in four places. A change of this
 kind goes back to the review.
 
 .. list-table::
@@ -155,6 +155,26 @@ kind goes back to the review.
        new flush also needs no minimum clk_out rate.
      - Bench runs reset_core and reset_out, the assertion that both pointers
        are 0 when the core side starts, and the four-state reset simulation
+     - Change to the plan, to be reviewed again
+   * - 3
+     - Clock structure. The register trees come from the flow's tree builder
+       with SLVT BUFx16f buffers instead of own trunks on M6 and M7, and each
+       macro clock pin has its own RVT branch, chosen from measured arrivals
+       at SS and FF.
+     - The trunks were never built, and the tree builder's LVT tree reached
+       370.5 ps at SS against 350 ps. The registers that feed one macro
+       spread 15 to 24 ps, more than the lead window leaves, so a fixed tap
+       level could not hold every macro inside it.
+     - Own check clock-tree (insertion, skew and macro lead at SS, TT and FF)
+     - Change to the plan, to be reviewed again
+   * - 4
+     - Power grid. M7 straps at a 5.4 um pitch instead of stubs, M8 and M9 at
+       twice the planned density, and M5 straps of each macro's own at
+       1.2 um.
+     - The planned grid dropped 6.23% on VDD and 5.28% on VSS at sign-off,
+       against 2%, mostly between M8 and M6 and in the context macros' single
+       via per M4 bar.
+     - Sign-off checks ir, grid, drc and routing
      - Change to the plan, to be reviewed again
 
 Second review

@@ -359,12 +359,18 @@ The supply pins are on M9.
 Clocking
 ========
 
-Every clock enters at the west edge. clk_core and clk_smp run on buffered
-trunks along the strip on M6 and M7 under a double-width, double-spacing rule
-and feed local trees. The specification's limits are 80 ps of skew within
-each domain and across the clk_core to clk_smp crossing, and 350 ps of
-insertion delay for both, to match the channelizer's tree. About 330 ps of
-insertion is expected at SS from the west root (estimate).
+Every clock enters at the west edge. The specification's limits are 80 ps of
+skew within each domain and across the clk_core to clk_smp crossing, and
+350 ps of insertion delay for both, to match the channelizer's tree.
+
+The plan asked for buffered trunks on M6 and M7 under a double-width,
+double-spacing rule. As built, the flow's tree builder makes the register
+trees of every clock from SLVT BUFx16f buffers, with clock wires estimated on
+M5, and its root nets get the tool's double-spacing rule. BUFx16f keeps the
+tree one level shallower than BUFx12, and SLVT is the fastest threshold, so
+the latest sink arrives about 60 ps earlier at SS than with an LVT BUFx12
+tree (387.2 against 327.5 ps for clk_core, with placement parasitics, on the
+placement of run bd58bc7-a).
 
 The macro clock pins join the register tree and are clocked early. Each macro
 clock arrives ahead of the registers that drive the macro, by at least 20 ps
@@ -375,8 +381,18 @@ advance counts towards the macros' 50 ps hold requirement and saves most of
 the hold buffers at the macro inputs. With 40 ps of advance inside the 80 ps
 skew limit, the register leaves must stay within about 35 ps of each other.
 
-The small clk_smp tree is padded to the insertion of clk_core so that the
-crossing stays within 80 ps at every corner. Clock gates serve the
+Each macro clock pin is held back while the tree is built and then hangs on
+a branch of its own: one to five RVT buffers taken from the register tree one
+to three levels above the nearest leaf. RVT delay at FF is about 0.53 of SS,
+against about 0.65 for the SLVT tree, so a branch leads its registers by more
+at FF than at SS. The flow tries 21 branches for each macro and keeps the one
+whose lead, measured at both corners against the registers that feed the
+macro, lies best inside the window.
+
+The small clk_smp tree is padded at its root with SLVT BUFx4 buffers until
+the middle of its arrival range meets that of clk_core, so that the crossing
+stays within 80 ps at every corner. clk_out and clk_cfg are padded to the
+mean of clk_core, because scan shift runs all four clocks as one group. Clock gates serve the
 configuration and status registers only and sit at trunk taps with their
 leaves balanced against the ungated ones. The datapath switches every slot,
 and the traceback engines read banks whose clock arrives early, so neither is
@@ -399,11 +415,16 @@ Power grid
 ==========
 
 The standard-cell rows have followpin rails on M1 and M2 at a 0.54 um pitch.
-Straps run on M5 (0.12 um wide) and M6 (0.288 um wide) at a 5.4 um pitch. M6
-reaches the M8 and M9 mesh through via stacks with short M7 stubs, which keeps
-M7 for signals. M8 (1.6 um at a 10.8 um pitch) and M9 (1.6 um at a 21.6 um
-pitch) carry power only, and the block's supply pins are on M9. Each macro's
-M4 supply bars are joined from the M5 straps that cross it.
+Straps run on M5 (0.12 um wide), M6 (0.288 um) and M7 (0.544 um), all at a
+5.4 um pitch, so that no M6 strap carries current more than 2.7 um sideways.
+The plan had short M7 stubs to keep M7 for signals. The flow's grid generator
+has no stub form between parallel straps, and the global route of run
+bd58bc7-a put under 0.1% of M7's capacity to use, so full M7 straps serve. M8 (1.2 um at a 5.4 um
+pitch) and M9 (1.6 um at a 10.8 um pitch) carry power only, and the block's
+supply pins are the M9 straps. Each macro has M5 straps of its own at a
+1.2 um pitch, joined to its M4 supply bars below and to the M6 straps above.
+A context macro is 6.08 um wide, so the core pitch alone gave each of its M4
+bars a single via.
 
 The static IR drop must stay within 2% on each rail. The macros are taken at
 the specification's figures of 1.5 mW for each 256x32 and 128x64 macro,
