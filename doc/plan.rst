@@ -634,9 +634,10 @@ The model regenerates every case from fixed seeds (``model/make_cases.py``).
 generator, and ``model/check_model.py`` checks the context layout against the
 644 bits and prints the error figures given in Datapath arithmetic. The
 macro models in ``rtl/macros`` hold their read data when not read, where the
-kit's models drive X. The four-state reset simulation (Icarus), in which no
-control output may be unknown after reset, and the scan shift simulation
-through every chain on the stitched netlist are not yet written.
+kit's models drive X. The project's own checks on the final database
+(``make own-checks``) add the four-state reset simulation (Icarus), in which
+no control output may be unknown after reset, and the scan shift simulation
+through every chain.
 
 Continuous integration (``make ci``) runs on every landing and aims at 20
 minutes. It runs the sign-off groups ``lock``, ``design`` and ``bench``, with
@@ -646,7 +647,15 @@ which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply. It then runs the early sign-off on
 the placed database (``make early``) and the floorplan check (``make
 check-floorplan``) on utilization, keep-outs, pin sides, macro orientation,
-scan chains and routing layers. The stages after placement and ``make
-signoff``, which is to rebuild the block from a clean checkout to GDS and run
-the full sign-off, are not yet in the Makefile.
+scan chains and routing layers. ``make signoff`` rebuilds the block from a
+clean checkout to GDS, runs the whole sign-off and the own checks, and writes
+the hand-off views. It takes about two and a half hours, so it runs outside
+CI.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit 82827f5. A later RTL change needs a reason from
+a report, a review or a failing test, and the commit that makes it names that
+reason.
 

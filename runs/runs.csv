@@ -6,3 +6,4 @@ e3d8c7f-a,cts (stopped after hold repair),0.000,0.000,0.000,,,
 e3d8c7f-b,global route (detailed route stopped),0.000,0.000,0.000,0,,9560.1
 ba4f0d4-c,gds and sign-off,0.000,0.000,-0.040,0,0,9571.2
 bd58bc7-a,gds and sign-off,0.000,0.000,0.000,0,0,9575.3
+d214e43-a,gds and sign-off,0.000,0.000,-0.004,0,0,9689.9
