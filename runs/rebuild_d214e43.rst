@@ -112,3 +112,22 @@ repair after it, raised the SLVT share from 23.6% to 26.0%.
 
 Not run: ``make own-checks`` ran the own scripts only on the final database;
 the hand-off views were written but not read back by another tool.
+
+Hold ECO
+--------
+
+``make eco`` was run on the final database of d214e43-a (4 threads). It reads
+the shift-mode SDC, where the scan inputs are timed against clk_cfg as in
+sign-off, finds the four misses within 0.05 ps of sign-off's figures, puts
+one RVT BUFx2 before each flip-flop, legalizes only those four cells and
+reroutes. The flow had not seen these misses because its own SDC times the
+scan inputs against clk_core. Detailed routing took 58 minutes (peak 24.4 GB)
+and ended with 0 violations. Sign-off on the ECO database, with a scratch
+configuration that points ``[files]`` at it::
+
+   PASS  placement    4 of 4 items passed, 17 s
+   PASS  slack        36 of 36 items passed, 326 s
+
+Not run on the ECO database: routing, drc, lvs, gatesim, equiv and the rest
+of the sign-off, and the own checks. The stage is not part of ``make
+signoff`` yet, and correcting the flow SDC would remove the need for it.

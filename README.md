@@ -71,7 +71,8 @@ takes the flow through global placement with its failure checks, runs
 targets with `scripts/check_floorplan.tcl`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make signoff` (rebuilds the level from a clean
+`make route`, `make final`, `make eco` (the hold ECO on the final
+database, written as the flow variant `eco`), `make signoff` (rebuilds the level from a clean
 checkout, runs the whole sign-off and the project's own checks, and writes
 the hand-off views), `make handoff` (GDS, abstract LEF, Liberty at the slow
 and fast corners, netlist, SPEF and the mode SDC files in `build/handoff/`)
@@ -113,8 +114,12 @@ pass except the macro lead and the SLVT share.
 - Hold at FF misses by up to 4.3 ps on four scan-in paths into clk_cfg
   flip-flops (run d214e43-a). clk_cfg is padded to clk_core's insertion, so
   these inputs need about 200 ps of delay, and the flow's repair stopped a few
-  picoseconds short of sign-off's derate. A scripted hold ECO on the routed
-  database is the planned fix.
+  picoseconds short of sign-off's derate, because the flow's SDC times the
+  scan inputs against clk_core and the mode SDCs against clk_cfg. `make eco`
+  (after `make final`) adds one RVT BUFx2 before each of the four flip-flops
+  and reroutes; on the database of run d214e43-a sign-off then passed slack
+  (36 of 36 items) and placement. Routing, drc, lvs and gatesim were not run
+  on the ECO database, and the stage is not yet part of `make signoff`.
 - 26.0% of the cells are SLVT against 25% at most (run d214e43-a). The SLVT
   clock tree, which brought the insertion under 350 ps, and the repair after
   it raised the share from 23.6%. A swap of SLVT cells with setup slack to
