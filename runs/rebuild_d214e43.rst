@@ -121,8 +121,11 @@ the shift-mode SDC, where the scan inputs are timed against clk_cfg as in
 sign-off, finds the four misses within 0.05 ps of sign-off's figures, puts
 one RVT BUFx2 before each flip-flop, legalizes only those four cells and
 reroutes. The flow had not seen these misses because its own SDC times the
-scan inputs against clk_core. Detailed routing took 58 minutes (peak 24.4 GB)
-and ended with 0 violations. Sign-off on the ECO database, with a scratch
+scan inputs against clk_core. Detailed routing was not incremental: it
+rerouted every net, took 58 minutes (peak 24.4 GB) and ended with 0
+violations. After it, the worst hold path at FF is +5.3 ps on an input of
+input macro 3, and ``scan_in[4]`` to ``u_reset_cfg/sync_stage2`` has +7.0 ps;
+setup at SS is +48.1 ps. Sign-off on the ECO database, with a scratch
 configuration that points ``[files]`` at it::
 
    PASS  placement    4 of 4 items passed, 17 s

@@ -118,7 +118,8 @@ pass except the macro lead and the SLVT share.
   scan inputs against clk_core and the mode SDCs against clk_cfg. `make eco`
   (after `make final`) adds one RVT BUFx2 before each of the four flip-flops
   and reroutes; on the database of run d214e43-a sign-off then passed slack
-  (36 of 36 items) and placement. Routing, drc, lvs and gatesim were not run
+  (36 of 36 items) and placement. Its detailed routing reroutes every net
+  (58 minutes), not only the new ones. Routing, drc, lvs and gatesim were not run
   on the ECO database, and the stage is not yet part of `make signoff`.
 - 26.0% of the cells are SLVT against 25% at most (run d214e43-a). The SLVT
   clock tree, which brought the insertion under 350 ps, and the repair after
