@@ -7,8 +7,12 @@ REPORTS := $(BUILD)/reports/asap7/dem/base
 # the platform sets its own list, so the flow's is given on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# synthesis maps to LVT and RVT only; setup repair and the clock tree take SLVT where they need it
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS_BASE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
 PLACED := $(RESULTS)/3_place.odb
 GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
@@ -16,7 +20,7 @@ GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 .PHONY: inputs synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final eco signoff handoff
 
 # the flow goes by file dates, so a stage whose inputs changed in content is removed first
-SYNTH_INPUTS := rtl flow/config.mk constraints/dem_flow.sdc
+SYNTH_INPUTS := rtl flow/config.mk constraints/dem.sdc
 LAYOUT_INPUTS := flow constraints
 input_hash = $$(find $(1) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-16)
 
@@ -36,7 +40,7 @@ inputs:
 	echo $$hash > $(BUILD)/layout.inputs
 
 synth: inputs
-	$(ORFS) synth
+	$(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	UNIT_STAGE=1_synth $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=1_synth_units
 
 floorplan: inputs
@@ -56,9 +60,9 @@ flow-ci: inputs
 	echo "flow-ci: $$(( $$(date +%s) - start )) s"
 
 ci-checks:
-	CI_SDC=$(CURDIR)/constraints/dem_flow.sdc CI_LAYOUT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_flow
-	CI_SDC=$(CURDIR)/constraints/dem_func.sdc CI_LAYOUT=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func
-	CI_SDC=$(CURDIR)/constraints/dem_shift.sdc CI_LAYOUT=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift
+	CI_SDC=$(CURDIR)/constraints/dem.sdc DEM_MODE=flow CI_LAYOUT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_flow
+	CI_SDC=$(CURDIR)/constraints/dem.sdc DEM_MODE=func CI_LAYOUT=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func
+	CI_SDC=$(CURDIR)/constraints/dem.sdc DEM_MODE=shift CI_LAYOUT=0 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift
 
 EARLY_ODB ?= $(PLACED)
 early:

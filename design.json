@@ -116,7 +116,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/dem_func.sdc"
+      "constraints/dem.sdc"
     ]
   },
   "goal": {

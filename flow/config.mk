@@ -11,7 +11,9 @@ export NUM_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard $(DEM_ROOT)/rtl/*.sv)) $(sort $(wildcard $(DEM_ROOT)/rtl/macros/*.sv))
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(DEM_ROOT)/constraints/dem_flow.sdc
+export SDC_FILE = $(DEM_ROOT)/constraints/dem.sdc
+# the flow reads the constraints in their own mode (see the head of dem.sdc)
+export DEM_MODE ?= flow
 
 # macros, taken from the kit as they are
 DEM_MACROS = fakeregfile_128x64 fakeregfile_32x46 fakeram7_256x32 fakeregfile_64x64

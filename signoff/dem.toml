@@ -12,11 +12,13 @@ gds = "build/flow/results/asap7/dem/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dem_func.sdc"]
+sdc = ["constraints/dem.sdc"]
+vars = { DEM_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dem_shift.sdc"]
+sdc = ["constraints/dem.sdc"]
+vars = { DEM_MODE = "shift" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -14,11 +14,12 @@ proc failing_lines {text pattern} {
 
 # constraints: a warning while reading, such as a name that matches nothing, fails
 set sdc $::env(CI_SDC)
+set sdc_name "[file tail $sdc] in mode $::env(DEM_MODE)"
 sta::redirect_string_begin
 read_sdc $sdc
 set text [sta::redirect_string_end]
 foreach line [failing_lines $text {WARNING|ERROR|Warning|Error}] {
-  lappend failures "[file tail $sdc]: $line"
+  lappend failures "$sdc_name: $line"
 }
 
 # every port delayed, every register clocked, no loop
@@ -26,7 +27,7 @@ sta::redirect_string_begin
 check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
 set text [sta::redirect_string_end]
 foreach line [failing_lines $text {Warning|WARNING}] {
-  lappend failures "check_setup with [file tail $sdc]: $line"
+  lappend failures "check_setup with $sdc_name: $line"
 }
 
 # whether a register is clocked through a clock gate that a constant 1 holds open
@@ -81,7 +82,7 @@ foreach line [split $text "\n"] {
     if {[behind_held_gate [get_cells -of_objects $pin]] || ($source ne "" && [behind_held_gate $source])} {
       incr gated
     } else {
-      lappend failures "unconstrained endpoint with [file tail $sdc]: $pin_name"
+      lappend failures "unconstrained endpoint with $sdc_name: $pin_name"
     }
   }
 }
@@ -153,4 +154,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   utl::error FLW 940 "[llength $failures] CI failures"
 }
-utl::info FLW 941 "CI checks passed with [file tail $sdc]"
+utl::info FLW 941 "CI checks passed with $sdc_name"
