@@ -14,6 +14,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(DEM_ROOT)/constraints/dem.sdc
 # the flow reads the constraints in their own mode (see the head of dem.sdc)
 export DEM_MODE ?= flow
+# synthesis maps for clk_core's period; the flow would take the first -period in the SDC's text,
+# which is the shift mode's 10 ns
+export ABC_CLOCK_PERIOD_IN_PS = 1176.47
 
 # macros, taken from the kit as they are
 DEM_MACROS = fakeregfile_128x64 fakeregfile_32x46 fakeram7_256x32 fakeregfile_64x64
