@@ -17,7 +17,7 @@ ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 PLACED := $(RESULTS)/3_place.odb
 GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: inputs synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final eco signoff handoff
+.PHONY: inputs synthesized synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final eco signoff handoff
 
 # the flow goes by file dates, so a stage whose inputs changed in content is removed first
 SYNTH_INPUTS := rtl flow/config.mk constraints/dem.sdc
@@ -43,17 +43,21 @@ synth: inputs
 	$(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	UNIT_STAGE=1_synth $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=1_synth_units
 
-floorplan: inputs
+# a later stage never synthesizes on its own, since only the synth target maps without SLVT
+synthesized: inputs
+	@test -f $(RESULTS)/1_synth.v || $(MAKE) --no-print-directory synth
+
+floorplan: synthesized
 	$(ORFS) floorplan
 
-place: inputs
+place: synthesized
 	$(ORFS) place
 	UNIT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cells_by_unit.tcl RUN_LOG_NAME_STEM=3_place_units
 	IMAGE_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_dump.tcl RUN_LOG_NAME_STEM=3_place_image
 	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(REPORTS)/3_place_layout.tsv -rd png=$(REPORTS)/3_place.png
 
 # through global placement, then the constraint, macro and supply checks
-flow-ci: inputs
+flow-ci: synthesized
 	@start=$$(date +%s); \
 	$(ORFS) $(CURDIR)/$(GLOBAL_PLACED) && \
 	$(MAKE) --no-print-directory ci-checks && \
@@ -82,13 +86,13 @@ ci:
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/$(GLOBAL_PLACED)
 
-cts: inputs
+cts: synthesized
 	$(ORFS) cts
 
-route: inputs
+route: synthesized
 	$(ORFS) route
 
-final: inputs
+final: synthesized
 	$(ORFS) finish
 
 # hold ECO on the final database: eco/hold.tcl writes the eco variant's 6_1_fill.odb, and the
