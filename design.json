@@ -89,6 +89,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "DEM_SYNC_JITTER"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=offsets",

@@ -263,12 +263,15 @@ specification, section Pipeline and context round trip).
        block of every channel carries out_gap. Since ENABLE returns to 0,
        bytes resume only after channels are enabled again.
    * - rst_out_n while blocks are queued (FIFO flush)
-     - out_valid falls and the queued words are lost. The channels keep
-       running. A block whose word is not yet in the FIFO when the flush
-       starts, or that falls due before the flush completes, is dropped
-       without setting DROPPED, and its FIFO reservation ends with it, so the
-       FIFO takes 64 words again after the flush. The next block of every
-       channel carries out_gap.
+     - out_valid falls and the queued words are lost, including the rest of a
+       word cut by the reset. The channels keep running. Every block not yet
+       sent when out_valid falls, and every block that falls due before the
+       core side resumes, is dropped without setting DROPPED, and its FIFO
+       reservation ends with it, so the FIFO takes 64 words again after the
+       flush. The core side resumes at the third to fifth clk_core edge after
+       the third clk_out edge after rst_out_n rises. Each channel's first block
+       that falls due after that is delivered, and its first byte carries
+       out_gap.
    * - rst_cfg_n with a register request in flight
      - A request accepted before the reset completes in the core exactly once,
        and only its acknowledge is lost. A request not yet accepted is never

@@ -19,11 +19,11 @@ OVERRUN_BACKLOG = 120
 FIFO_WORDS = 64
 TRACEBACK_DEPTH = 64
 QUIET = 160
-# the core side of the FIFO flushes from FLUSH_STOP[0] cycles after rst_out_n falls until FLUSH_STOP[1]
-# after it rises, and a block whose FIFO grant comes in that time is lost. The grant comes GRANT_DELAY
-# cycles after the block falls due here, for the slot phase and one or two traces on its engine.
-FLUSH_STOP = (8, 8)
-GRANT_DELAY = (34, 90)
+# the core side of the FIFO resumes FLUSH_RESUME cycles after rst_out_n rises, and every block that
+# falls due before that is lost, with its reservation and trace. A block falls due in the RTL up to
+# DUE_DELAY cycles after it does here, for the slot phase.
+FLUSH_RESUME = (5, 10)
+DUE_DELAY = (0, 24)
 
 REGISTER_ID = 0x000
 REGISTER_ENABLE = 0x004
@@ -351,14 +351,14 @@ class Block:
 
     def lost_in_flush(self, channel, cycle):
         for start, end in self.out_resets:
-            stop = start + FLUSH_STOP[0]
-            run = end + FLUSH_STOP[1]
-            earliest = cycle + GRANT_DELAY[0]
-            latest = cycle + GRANT_DELAY[1]
-            if stop <= earliest and latest < run:
+            if cycle < start:
+                continue
+            earliest = cycle + DUE_DELAY[0]
+            latest = cycle + DUE_DELAY[1]
+            if latest < end + FLUSH_RESUME[0]:
                 self.notes.append(f"block of channel {channel.number} at cycle {cycle} lost in the flush")
                 return True
-            if latest >= stop and earliest < run:
+            if earliest < end + FLUSH_RESUME[1]:
                 raise ScenarioError(f"block of channel {channel.number} at {cycle} may or may not meet the flush")
         return False
 

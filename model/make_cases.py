@@ -250,9 +250,10 @@ def disable():
 
 def overrun():
     scenario, parity = small_set("overrun", (0, 1, 2, 3), 1000, 500)
-    initial_config(scenario, 0x000F, parity, probe=1)
     # channel 1 also takes the idle cycles of channels 4 to 15 for a while;
-    # its restart point depends on slot timing, so only bytes before the burst are exact
+    # its restart point depends on slot timing, so only bytes before the burst are exact, and
+    # the probe reads channel 0, whose state at the end the model does predict
+    initial_config(scenario, 0x000F, parity, probe=0)
     burst = 6000
     scenario.streams[1].bursts.append((burst, burst + 400))
     scenario.unexact[1] = burst - bk.QUIET
