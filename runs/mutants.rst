@@ -88,3 +88,83 @@ arbiter that could not grant the engine granted last stalls there. That
 fault was already caught by the ``disable``, ``overrun``, ``reset_smp`` and
 ``lock_loss`` runs; the phase catches it on its own. The coverage and mutant
 figures were the same with and without the phase.
+
+Draw after the flush fixes
+--------------------------
+
+Commit ae354fc orders each FIFO pointer behind its flush flag, adds
+``fifo_stop`` to the traceback engines and builds every bench run with
+``DEM_SYNC_JITTER``. The same command with ``-j 4`` (run folder
+``build/lead/fn``) caught 27 of 30 and 17 of 20 (bars: 26 and 14). Two
+survivors were new. The bench then gained a phase at the end of the
+reset_out run, and on ae354fc with that bench the command with ``-j 2``
+(run folder ``build/h_mutants/signoff``, 756 s for the mutants) drew the
+same 50 mutants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - All
+     - Control
+     - Lines, branches
+   * - ae354fc
+     - 27 of 30
+     - 17 of 20
+     - 99.6%, 98.8%
+   * - ae354fc with the reset_out fill
+     - 28 of 30
+     - 17 of 20
+     - 99.6%, 98.8%
+
+The bench runs took 7.23 s of simulation together, against 6.76 s before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Verdict
+   * - ``dem_output_fifo.sv:186``, ``!core_running`` stuck at 0 in
+       ``releasing``
+     - Caught now. A finished word granted in the cycle the core side stops
+       for rst_out_n, or in the next, is dropped but keeps its reservation,
+       so every such flush costs one word of FIFO space until rst_core_n.
+       The 12 flushes of reset_out, 40 to 260 ns ahead of a wave, met no
+       such grant, and the framer never let the FIFO fill, so nothing
+       showed. The reset_out run now enables all channels again together, so that
+       their words are granted in two groups at fixed offsets from each
+       wave, and sends 32 more flushes of 80 ns at 5 ns steps over the
+       150 ns of those grants. Then 13 channels run five waves with
+       out_ready low, 64 words in the FIFO and one on offer. With the mutant
+       6 of the 32 flushes kept a reservation, and the fill dropped
+       the last blocks (``DROPPED = 0x1F80``).
+   * - ``dem_traceback.sv:74``, the stop bit of the other channel taken in
+       ``due_here`` (engine 7)
+     - Equivalent. ``fifo_stop`` stops both channels alike. A channel stop
+       is a one-cycle pulse in cycle 4 of the channel's own slot, and a
+       block falls due in cycle 24. The two channels of an engine have
+       adjacent slots, two cycles apart in a round of 32, so their stops
+       come at offsets 4 and 6 and their blocks at 24 and 26, never
+       together, and both stop bits are equal whenever the index is used.
+       A copy of the bench that watched the engines found no block falling
+       due while one channel of its engine was stopped, in all twelve runs
+       (366 blocks due on engine 7).
+   * - ``dem_traceback.sv:143``, bit 0 of a constant in the phase
+       multiplexer (engine 1)
+     - Equivalent. The constant is the IDLE value of the case's default
+       arm, taken only in the unused phase encoding 3. Reset gives IDLE and
+       every transition gives IDLE, TRACE or DONE, so the arm is never
+       reached.
+   * - ``timer_held[4]`` (line 111), ``go_at`` (line 254), ``book_line``
+       (line 407)
+     - Equivalent, as in the first draw.
+
+The mutant runs simulate the synthesized netlist, whose synchronizers have
+no jitter model, so the flushes meet the grants at other cycles than in the
+bench runs. The phase was tried with the mutation in both builds. In the RTL
+build with the jitter model the leaked reservations trip the
+``reservations_bounded`` assertion first. Shorter sweeps (8 and 16 flushes
+over 20 to 25 ns of one group of grants) missed the grants in one build or
+the other, so the sweep covers both groups.
