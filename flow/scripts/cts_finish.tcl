@@ -56,6 +56,9 @@ foreach clock {clk_smp clk_out clk_cfg} {
 
 # the macros join after the padding, so that a clk_smp macro can tap the pad chain
 source $::env(DEM_FLOW)/macro_clock_taps.tcl
+
+# the chains are stitched again, now that each flip-flop has its leaf buffer
+source $::env(DEM_FLOW)/scan_stitch.tcl
 global_connect
 dem_clock_report $::env(REPORTS_DIR)/4_cts_clock_tree.rpt
 

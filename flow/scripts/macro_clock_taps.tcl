@@ -1,9 +1,9 @@
 # each macro clock pin hangs on a branch of its own, taken from the register tree some levels above
-# the nearest leaf buffer and built from RVT buffers. RVT delay at FF is about 0.53 of SS against
-# about 0.65 for the SLVT tree, so the lead over the registers grows at FF, where hold needs it,
-# and stays small at SS, where setup pays for it. The level and the branch are chosen per macro
-# from measured arrivals, because the window (20 ps at FF, 40 ps at SS) is narrower than the
-# spread of the registers that feed a macro.
+# the nearest leaf buffer and built from RVT buffers. The SLVT tree keeps about 0.65 of its SS delay
+# at FF and an RVT branch about 0.53, so the lead over the registers is not a fixed share of the
+# lead at SS. Every trial is therefore measured at both corners, and the level and the branch are
+# chosen per macro against the lead window (at least 20 ps at FF, at most 40 ps at SS), which is
+# narrower than the spread of the registers that feed some macros.
 set block [ord::get_db_block]
 set ::dem_lead_least 20.0
 set ::dem_lead_most 40.0
@@ -223,16 +223,38 @@ proc tap_margin {arrivals slow_offset fast_offset} {
   return [expr {min($::dem_lead_most - $slow_lead, $fast_lead - $::dem_lead_least)}]
 }
 
-# beyond a few picoseconds of margin the latest macro clock is kept, because every picosecond of
-# lead at FF widens the skew against the latest registers
+# cost of a trial in ps: 3 x (largest lead at SS - 40) + (20 - smallest lead at FF), each counted
+# only where it leaves the window, plus 10 x how far the macro clock stretches the skew of the
+# clk_core and clk_smp registers past 75 ps, or past their own spread where that is wider, at
+# either corner, and 10 x how far the latest register passes 345 ps at SS. A lead over 40 ps at SS
+# costs setup at the macro inputs and skew, while a short lead at FF is paid by the macro's own
+# hold buffers, so the SS side weighs more. The skew and insertion terms keep 5 ps inside the
+# 80 ps and 350 ps limits for the routed wires.
+set ::dem_skew_most 75.0
+proc tap_cost {arrivals slow_offset fast_offset} {
+  lassign $arrivals macro_slow macro_fast slow_least slow_most fast_least fast_most \
+    slow_earliest slow_latest fast_earliest fast_latest
+  set macro_slow [expr {$macro_slow + $slow_offset}]
+  set macro_fast [expr {$macro_fast + $fast_offset}]
+  set slow_excess [expr {max(0.0, $slow_most - $macro_slow - $::dem_lead_most)}]
+  set fast_shortfall [expr {max(0.0, $::dem_lead_least - $fast_least + $macro_fast)}]
+  set slow_skew [expr {max($::dem_skew_most, $slow_latest - $slow_earliest)}]
+  set fast_skew [expr {max($::dem_skew_most, $fast_latest - $fast_earliest)}]
+  set skew_excess [expr {max(0.0, $slow_latest - $macro_slow - $slow_skew, $macro_slow - $slow_earliest - $slow_skew,
+    $fast_latest - $macro_fast - $fast_skew, $macro_fast - $fast_earliest - $fast_skew)}]
+  set insertion_excess [expr {max(0.0, $slow_latest - 345.0)}]
+  return [expr {3.0 * $slow_excess + $fast_shortfall + 10.0 * ($skew_excess + $insertion_excess)}]
+}
+
+# the least cost wins. Among trials of equal cost, beyond a few picoseconds of margin the latest
+# macro clock is kept, because every picosecond of lead at FF widens the skew against the latest registers
 proc best_trial {trials slow_offset fast_offset} {
   set best {}
-  set best_score {-1e30 -1e30}
+  set best_score {}
   dict for {trial arrivals} $trials {
-    set margin [expr {min(4.0, [tap_margin $arrivals $slow_offset $fast_offset])}]
-    set score [list $margin [expr {[lindex $arrivals 1] + $fast_offset}]]
-    if {[lindex $score 0] > [lindex $best_score 0] ||
-        ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+    set score [list [expr {-[tap_cost $arrivals $slow_offset $fast_offset]}] \
+      [expr {min(4.0, [tap_margin $arrivals $slow_offset $fast_offset])}] [expr {[lindex $arrivals 1] + $fast_offset}]]
+    if {$best eq "" || [better_score $score $best_score]} {
       set best $trial
       set best_score $score
     }
@@ -240,12 +262,43 @@ proc best_trial {trials slow_offset fast_offset} {
   return $best
 }
 
+proc better_score {score than} {
+  foreach value $score other $than {
+    if {$value != $other} {
+      return [expr {$value > $other}]
+    }
+  }
+  return 0
+}
+
+# earliest and latest register clock of clk_core and clk_smp at SS and FF, in ps
+proc sink_range {} {
+  set times [dict create slow {} fast {}]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ni {clk_core clk_smp}} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+      }
+    }
+  }
+  set range {}
+  foreach corner {slow fast} {
+    lappend range [tcl::mathfunc::min {*}[dict get $times $corner]] [tcl::mathfunc::max {*}[dict get $times $corner]]
+  }
+  return $range
+}
+
+# the register range is taken with each trial's branches in place, because the branches of all
+# macros together load the upper tree nets and delay the latest registers by 12 to 20 ps
 proc measure_taps {taps keys} {
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  set range [sink_range]
   set found {}
   foreach key $keys {
-    dict set found $key [tap_arrivals $key [dict get $taps $key]]
+    dict set found $key [concat [tap_arrivals $key [dict get $taps $key]] $range]
   }
   return $found
 }
@@ -300,7 +353,7 @@ for {set round 0} {$round < 5} {incr round} {
   foreach key $timed {
     set trial [dict get $choice $key]
     set after [dict get $measured $key]
-    if {[tap_margin $after 0.0 0.0] >= 1.0} {
+    if {[tap_cost $after 0.0 0.0] == 0.0 && [tap_margin $after 0.0 0.0] >= 1.0} {
       continue
     }
     set before [dict get $results $key $trial]
@@ -335,15 +388,18 @@ if {$moved} {
   set measured [measure_taps $taps $timed]
 }
 
+lassign [sink_range] slow_earliest slow_latest fast_earliest fast_latest
+utl::info FLW 947 [format "registers of clk_core and clk_smp from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF with the branches built" \
+  $slow_earliest $slow_latest $fast_earliest $fast_latest]
 dict for {key tap} $taps {
   lassign $key inst_name clock
   lassign [dict get $choice $key] level branch
   set text "$inst_name [dict get $tap pins] on tree level $level through [llength $branch] buffers"
   if {$key in $timed} {
     lassign [dict get $measured $key] macro_slow macro_fast slow_least slow_most fast_least fast_most
-    append text [format ", lead %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+    append text [format ", lead %.1f to %.1f ps at SS and %.1f to %.1f ps at FF, cost %.1f" \
       [expr {$slow_least - $macro_slow}] [expr {$slow_most - $macro_slow}] \
-      [expr {$fast_least - $macro_fast}] [expr {$fast_most - $macro_fast}]]
+      [expr {$fast_least - $macro_fast}] [expr {$fast_most - $macro_fast}] [tap_cost [dict get $measured $key] 0.0 0.0]]
   }
   utl::info FLW 942 $text
 }

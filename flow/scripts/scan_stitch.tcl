@@ -95,23 +95,95 @@ proc location {inst} {
   return [list $x $y]
 }
 
-# one eighth of a domain per chain: slices west to east, each walked in a serpentine over rows of 5 um
+# a walk over rows of 5 um, west to east and back, through entries {item x y}
+proc serpentine {entries} {
+  set band [ord::microns_to_dbu 5.0]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry item x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $item $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
+
+# the buffer or clock gate that drives a clock pin; a flip-flop on the clock port's own net, as
+# before the tree, is a leaf by itself
+proc leaf_of {inst} {
+  lassign [driver_of [[$inst findITerm CLK] getNet]] kind driver
+  if {$kind eq "iterm"} {
+    return [[$driver getInst] getName]
+  }
+  return [$inst getName]
+}
+
+# earliest clock arrival in ps; zero while the clocks are ideal, as at placement
+proc earliest_clock {inst} {
+  if {![get_property [lindex [all_clocks] 0] is_propagated]} {
+    return 0
+  }
+  sta::find_timing_cmd 0
+  set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+  set path [sta::vertex_worst_arrival_path $vertex min]
+  if {$path eq "NULL"} {
+    return 0
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# one eighth of a domain per chain, cut west to east by the centre of each leaf, so that a leaf
+# is split only where a cut falls on it. Within a chain the leaves go from the latest clock to
+# the earliest, so that no hop between leaves captures later than it launches, and each leaf is
+# walked in a serpentine.
 proc slices {insts chains} {
-  set sorted [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [location $inst] 0]}]]
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [leaf_of $inst] $inst
+  }
+  set sorted {}
+  dict for {leaf members} $leaves {
+    set x 0
+    foreach inst $members {
+      incr x [lindex [location $inst] 0]
+    }
+    set x [expr {$x / [llength $members]}]
+    foreach inst $members {
+      lappend sorted [list $inst $x $leaf]
+    }
+  }
+  set sorted [lsort -integer -index 1 $sorted]
   set count [llength $sorted]
   set result {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set band [ord::microns_to_dbu 5.0]
-    set keyed {}
+    set parts [dict create]
     foreach entry [lrange $sorted $first $last] {
-      set inst [lindex $entry 0]
-      lassign [location $inst] x y
-      set row [expr {$y / $band}]
-      lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+      dict lappend parts [lindex $entry 2] [lindex $entry 0]
     }
-    lappend result [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+    set centres {}
+    set arrivals [dict create]
+    dict for {leaf members} $parts {
+      set x 0
+      set y 0
+      set arrival 0.0
+      foreach inst $members {
+        lassign [location $inst] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+        set arrival [expr {$arrival + [earliest_clock $inst]}]
+      }
+      set size [llength $members]
+      lappend centres [list $leaf [expr {$x / $size}] [expr {$y / $size}]]
+      dict set arrivals $leaf [expr {round($arrival / $size)}]
+    }
+    set ordered [lsort -integer -decreasing -index 1 [lmap leaf [serpentine $centres] {list $leaf [dict get $arrivals $leaf]}]]
+    set members {}
+    foreach entry $ordered {
+      set leaf [lindex $entry 0]
+      lappend members {*}[serpentine [lmap inst [dict get $parts $leaf] {concat [list $inst] [location $inst]}]]
+    }
+    lappend result $members
   }
   return $result
 }
@@ -181,6 +253,48 @@ proc remove_dangling {net} {
   }
 }
 
+# a chain starts behind the port buffer of its scan_in, where there is one
+proc chain_head {port} {
+  set net [$port getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# chains stitched before, at placement, are taken apart: the lockup latches go and every scan
+# input is freed. The nets that fed only them go once the new chains are in, so that the port
+# buffers at the heads stay.
+set freed {}
+foreach inst [dict keys $clock_of] {
+  set scan_input [$inst findITerm SI]
+  if {[$scan_input getNet] ne "NULL"} {
+    lappend freed [[$scan_input getNet] getName]
+    $scan_input disconnect
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set latch_output [[$inst findITerm Q] getNet]
+    lappend freed [[[$inst findITerm D] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $latch_output
+  }
+}
+
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
@@ -196,7 +310,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 952 "scan chain $chain is empty"
   }
 
-  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_net [chain_head [$block findBTerm "scan_in\[$chain\]"]]
   set previous_domain ""
   foreach inst $members {
     set domain [dict get $clock_of $inst]
@@ -220,20 +334,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_inst $inst
   }
 
-  # scan_out is low outside test mode; the constant that drove it goes
-  set output [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$output getNet]
-  $output disconnect
-  remove_dangling $old_net
-  set output_net [new_net $block scan_out_$chain]
-  $output connect $output_net
-  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-  [$gate findITerm A] connect $previous_net
-  [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $output_net
-  lassign [location $previous_inst] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  # scan_out is low outside test mode. The first stitch adds the gate and removes the constant
+  # that drove scan_out, and a later one moves the gate's input to the new last flip-flop.
+  set gate [$block findInst scan_out_gate_$chain]
+  if {$gate eq "NULL"} {
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$output getNet]
+    $output disconnect
+    remove_dangling $old_net
+    set output_net [new_net $block scan_out_$chain]
+    $output connect $output_net
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $output_net
+    lassign [location $previous_inst] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } else {
+    set gate_input [$gate findITerm A]
+    lappend freed [[$gate_input getNet] getName]
+    $gate_input disconnect
+    $gate_input connect $previous_net
+  }
   utl::info FLW 955 "scan chain $chain: [llength $members] flip-flops"
   puts $order "chain $chain: [llength $members] flip-flops, scan_in\[$chain\] first"
   foreach inst $members {
@@ -242,5 +365,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $order
 utl::info FLW 956 "$latches lockup latches"
+
+foreach name $freed {
+  remove_dangling [$block findNet $name]
+}
 
 global_connect

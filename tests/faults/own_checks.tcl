@@ -2,6 +2,7 @@
 #   FAULT=scan_enable   one scan flip-flop's SE tied low (scan-shift)
 #   FAULT=ack_open      the D input of the cfg_ack register left open (reset-x)
 #   FAULT=macro_root    one input macro clocked from the clk_core port, ahead of the tree (clock-tree)
+#   FAULT=macro_branch  one survivor bank's clock branch lengthened by four RVT BUFx2 (clock-tree)
 #   FAULT=hold_padding  1,500 BUFx24 named hold_* in front of flip-flops (hold-buffers)
 #   FAULT=no_macros     every macro removed from the placed database (utilization)
 #   FAULT=all_slvt      every logic cell swapped to its SLVT twin (slvt-share)
@@ -65,6 +66,29 @@ switch $fault {
         $clock disconnect
         $clock connect $root
         puts "rclk of [$inst getName] on [$root getName]"
+        break
+      }
+    }
+  }
+  macro_branch {
+    set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        set clock [$inst findITerm clk]
+        set net [$clock getNet]
+        $clock disconnect
+        for {set index 0} {$index < 4} {incr index} {
+          set delayed [odb::dbNet_create $block macro_fault_net_$index]
+          $delayed setSigType CLOCK
+          set pad [odb::dbInst_create $block $buffer macro_fault_$index]
+          [$pad findITerm A] connect $net
+          [$pad findITerm Y] connect $delayed
+          $pad setLocation {*}[$inst getLocation]
+          $pad setPlacementStatus PLACED
+          set net $delayed
+        }
+        $clock connect $net
+        puts "clk of [$inst getName] behind four BUFx2"
         break
       }
     }
