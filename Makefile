@@ -17,7 +17,7 @@ ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 PLACED := $(RESULTS)/3_place.odb
 GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: inputs synthesized synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final eco signoff handoff
+.PHONY: inputs synthesized synth floorplan place flow-ci ci-checks early check-floorplan ci clean cts route final signoff handoff
 
 # the flow goes by file dates, so a stage whose inputs changed in content is removed first
 SYNTH_INPUTS := rtl flow/config.mk constraints/dem.sdc
@@ -94,20 +94,6 @@ route: synthesized
 
 final: synthesized
 	$(ORFS) finish
-
-# hold ECO on the final database: eco/hold.tcl writes the eco variant's 6_1_fill.odb, and the
-# stock final report and GDS steps take it from there. It stays out of make inputs, so that the
-# base stages are kept.
-ECO_VARIANT := eco
-ECO_RESULTS := $(BUILD)/results/asap7/dem/$(ECO_VARIANT)
-
-eco:
-	test -f $(RESULTS)/6_final.odb
-	ECO_BASE=$(CURDIR)/$(RESULTS) ECO_SDC=$(CURDIR)/constraints/dem_shift.sdc $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) \
-	  RUN_SCRIPT=$(CURDIR)/eco/hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 SIGNOFF_OUT ?= build/signoff/dem
 SIGNOFF_JOBS ?= 4

@@ -76,7 +76,11 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DEM_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(DEM_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+# margins, from the flow's slack against sign-off's at the same endpoints (doc/plan.rst, Timing
+# margins): setup is repaired to 50 ps at SS, and hold to 17 ps at FF, 3 ps over the worst
+# shortfall of 14.1 ps that run 4aa6625-a showed outside the macros
+export SETUP_SLACK_MARGIN = 50
+export HOLD_SLACK_MARGIN = 17
 
 # routing: signals on M2 to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
@@ -84,7 +88,11 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DEM_FLOW)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DEM_FLOW)/grt_finish.tcl
 
-# final report
-export PRE_FINAL_REPORT_TCL = $(DEM_FLOW)/layer_rc.tcl
+# final report: SLVT cells with at least the margin (ps) of setup slack at SS go back to LVT until
+# at most the goal (% of cells) is SLVT. The margin is the setup repair's, and the goal 0, so
+# that every SLVT cell that the repair left with slack to spare returns to LVT.
+export PRE_FINAL_REPORT_TCL = $(DEM_FLOW)/slvt_recovery.tcl
+export SLVT_RECOVERY_MARGIN = 50
+export SLVT_RECOVERY_GOAL = 0
 export POST_FINAL_REPORT_TCL = $(DEM_FLOW)/final_timing.tcl
 export SKIP_REPORT_METRICS = 1

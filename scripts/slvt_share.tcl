@@ -1,4 +1,5 @@
 source [file dirname [info script]]/own_common.tcl
+source [file dirname [info script]]/slvt_origin.tcl
 report_open slvt_share
 read_database $::env(OWN_ODB)
 
@@ -27,4 +28,6 @@ if {$cells == 0} {
 set share [expr {100.0 * $slvt / $cells}]
 report_line [expr {$share <= 25.0}] [format "%.1f%% of cells (%d of %d, %.1f%% of their area) in %s, 25%% at most" \
   $share $slvt $cells [expr {100.0 * $slvt_area / $area}] [file tail $::env(OWN_ODB)]]
+
+origin_table [ord::get_db_block] [file dirname $::env(OWN_ODB)] $::env(OWN_DIR)/slvt_origin.txt
 report_close

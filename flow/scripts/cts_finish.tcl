@@ -68,6 +68,12 @@ source $::env(DEM_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# at the macros the flow's hold slack read up to 27.6 ps above sign-off's at FF (run 4aa6625-a),
+# where other endpoints read at most 14.1 ps above it, so macro clock pins take 14 ps more hold
+# uncertainty than the rest. write_sdc carries it into the later stages.
+set macro_clock_pins [lmap entry $::dem_macro_clock_pins {get_pins [lindex $entry 0]/[lindex $entry 1]}]
+set_clock_uncertainty -hold 24 $macro_clock_pins
+
 repair_timing_helper -setup
 source $::env(DEM_FLOW)/hold_buffers.tcl
 set before [dem_instance_names]
