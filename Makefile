@@ -115,21 +115,8 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
-# hand-off views of the final database: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-HANDOFF := build/handoff
-
-handoff:
-	test -f $(RESULTS)/6_final.odb
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/dem_$$corner.lib $(HANDOFF)/dem_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/dem.lef $(HANDOFF)/dem.lef
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/dem.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/dem.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/dem.spef
-	cp constraints/dem_func.sdc constraints/dem_shift.sdc $(HANDOFF)/
+# hand-off views of the final database, the hold-buffer report and their read-back
+include scripts/handoff.mk
 
 -include scripts/checks.mk
 

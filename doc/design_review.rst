@@ -100,10 +100,13 @@ First review
      - Macros clocked 30 to 40 ps early next to gated and ungated traceback
        leaves give 67 to 92 ps of skew, and -2 to +5 ps of macro hold at FF.
      - Serious
-     - Macro clock advance of 20 ps at FF to 40 ps at SS, register spread
-       within 35 ps, traceback ungated, one BUFx2 reserved a macro input.
-     - Skew and insertion script of the clock-tree stage at every corner, not
-       yet built
+     - Macro clock lead of 20 ps at FF to 40 ps at SS as the goal for each
+       macro's branch (changed by R4), skew within 80 ps over all clk_core
+       and clk_smp sinks with the macro clock pins, hold met at every macro
+       input, traceback ungated, one BUFx2 reserved a macro input.
+     - Own check clock-tree at SS, TT and FF (insertion, skew, hold at the
+       macro inputs, setup through the macro pins at SS, the lead of each
+       macro), own check hold-buffers
    * - 12
      - A context macro over a survivor bank leaves only about 12 um inside
        2 um halos for the trellis wiring.
@@ -155,18 +158,19 @@ kind goes back to the review.
        new flush also needs no minimum clk_out rate.
      - Bench runs reset_core and reset_out, the assertion that both pointers
        are 0 when the core side starts, and the four-state reset simulation
-     - Change to the plan, to be reviewed again
+     - Reviewed, with faults R1 and R2 fixed
    * - 3
      - Clock structure. The register trees come from the flow's tree builder
        with SLVT BUFx16f buffers instead of own trunks on M6 and M7, and each
-       macro clock pin has its own RVT branch, chosen from measured arrivals
-       at SS and FF.
+       macro clock pin has its own RVT branch, chosen from trials measured
+       at SS and FF against the lead window as a goal.
      - The trunks were never built, and the tree builder's LVT tree reached
        370.5 ps at SS against 350 ps. The registers that feed one macro
        spread 15 to 24 ps, more than the lead window leaves, so a fixed tap
        level could not hold every macro inside it.
-     - Own check clock-tree (insertion, skew and macro lead at SS, TT and FF)
-     - Change to the plan, to be reviewed again
+     - Own check clock-tree (insertion, skew with the macro pins, macro hold
+       and setup, the lead of each macro at SS, TT and FF)
+     - Reviewed, with fault R4 fixed
    * - 4
      - Power grid. M7 straps at a 5.4 um pitch instead of stubs, M8 and M9 at
        twice the planned density, and M5 straps of each macro's own at
@@ -176,6 +180,103 @@ kind goes back to the review.
        via per M4 bar.
      - Sign-off checks ir, grid, drc and routing
      - Change to the plan, to be reviewed again
+
+Review of the changes
+=====================
+
+The changes above and the planned closure changes were reviewed against the
+requirements in one reading across ordinary operation, limits and mode
+changes, and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - FIFO empty at pointers 37 and 37, out side idle. rst_core_n clears the
+       write pointer's Gray register one clk_core cycle after the flag, which
+       the one-period bound on the crossing and the skew can cancel, so the
+       out side can take a cleared or half-cleared pointer one clk_out edge
+       before the flag and send seven stale bytes while every channel is
+       disabled. Under rst_out_n the read pointer and the flag change at the
+       same edge, so the core side can see the pointer at 0 first, count a
+       full FIFO and drop a block with DROPPED set.
+     - Serious
+     - Each side clears its outgoing pointer only after its flag is sure to be
+       seen first: the write pointer's Gray register two clk_core cycles after
+       the flag, the read pointer one clk_out cycle after it, and both
+       pointers are read through one register more than the flags. The
+       argument from the synchronizer latencies is in the Dansville-DEM
+       specification, section Resets and mode changes.
+     - Bench runs reset_core (24 flushes by rst_core_n with an empty FIFO and
+       an idle out side, no byte after any of them, DROPPED = 0 after each)
+       and reset_out (DROPPED = 0 after each of 44 flushes), built with
+       ``DEM_SYNC_JITTER``, which takes each bit of a synchronizer one edge
+       late at random. Without the fix and with the jitter model, 7 of the 24
+       core flushes send seven stale bytes. The rst_out_n case did not occur
+       in simulation even without the fix, because the crossing has no delay
+       there, so it rests on the argument.
+   * - R2
+     - rst_out_n held the minimum 80 ns at the full block rate. The core side
+       sees the flag for about 64 clk_core cycles, but a block granted just
+       before takes about 71 cycles to reach its FIFO write, so it is written
+       after the core side resumes, although a block pending in a flush is
+       dropped.
+     - Serious
+     - While the core side of the FIFO is stopped, every traceback engine
+       drops its reservations and running trace as in a channel stop, and no
+       reservation is granted. Every block that falls due before the core
+       side resumes is dropped, and the model drops the same blocks.
+     - Bench run reset_out (12 flushes of exactly 80 ns at the full block
+       rate): the first byte of every channel after a flush carries out_gap,
+       and no block that fell due before the flush ended is delivered.
+       Without the fix, 5 of the 12 flushes let one such block through, and
+       4 of the 12 with the jitter model. Then 32 flushes while finished
+       words are granted and an exact fill of 65 words with out_ready low,
+       which drops a block if a flush keeps the reservation of a word it
+       refused.
+   * - R3
+     - The SLVT recovery was sized on one run's cell count. Taking out about
+       6,600 scan hold buffers, none of them SLVT, leaves about 69,100 of
+       75,742 cells, where the same 19,659 SLVT cells are 28.4%. The limit
+       then needs about 2,400 swaps (3,800 for 23%), not 760, and the clock
+       tree's SLVT buffers cannot go back to LVT without passing 350 ps of
+       insertion.
+     - Serious
+     - Synthesis maps to LVT and RVT only, so SLVT cells come only from
+       timing repair and the clock tree. The final report counts the SLVT
+       cells on the routed database, the clock network first, and swaps
+       every cell off the clock network that keeps the setup repair's 50 ps
+       at SS to its LVT twin of the same footprint. The derivation is in the
+       specification, sections Thresholds and Timing margins.
+     - Own check slvt-share on the final database, which also gives the SLVT
+       cells by the stage that added them and by unit, and the recovery's
+       lines in the final report's log
+   * - R4
+     - The lead window was planned on one FF to SS delay ratio (0.57) and
+       held as a pass or fail rule that no branch could meet. The SLVT
+       register tree keeps about 0.65 of its SS delay at FF and an RVT branch
+       about 0.53, so with registers spread over 24 ps, a register path of
+       100 ps below the common point and a branch of 84 ps give 16 to 40 ps
+       at SS and 20.5 ps at FF, inside the window. The 40 ps ceiling was also
+       the only bound on the macro lead within the skew budget.
+     - Minor
+     - The window stays as the goal for each macro's branch, chosen from
+       trials measured at SS and FF by the cost in the specification, section
+       Clocking. The skew over all clk_core and clk_smp sinks, macro clock
+       pins included, is judged at SS, TT and FF, hold at every macro input
+       at all three corners and setup through every macro pin at SS. The
+       lead and the macro-pin hold buffers are reported for each macro.
+     - Own check clock-tree at SS, TT and FF, own check hold-buffers, and
+       sign-off hold and setup. The check fails on a database with one
+       survivor bank's clock behind four more RVT BUFx2 (fault macro_branch
+       of the own checks' fault script), with hold at -92.6 ps at FF on 41 of
+       that bank's inputs and the skew at 109.9 ps.
 
 Second review
 =============

@@ -372,22 +372,61 @@ the latest sink arrives about 60 ps earlier at SS than with an LVT BUFx12
 tree (387.2 against 327.5 ps for clk_core, with placement parasitics, on the
 placement of run bd58bc7-a).
 
-The macro clock pins join the register tree and are clocked early. Each macro
-clock arrives ahead of the registers that drive the macro, by at least 20 ps
-at FF and at most 40 ps at SS. Buffer delay at FF is about 0.57 of that at
-SS, so an advance of 35 to 40 ps at SS gives 20 to 23 ps at FF. A macro then
-captures on an earlier edge than the registers that launch its inputs, so the
-advance counts towards the macros' 50 ps hold requirement and saves most of
-the hold buffers at the macro inputs. With 40 ps of advance inside the 80 ps
-skew limit, the register leaves must stay within about 35 ps of each other.
+The macro clock pins join the register tree and are clocked early. A macro
+then captures on an earlier edge than the registers that launch its inputs,
+so its lead over them counts towards the macros' 50 ps hold requirement and
+saves most of the hold buffers at the macro inputs, while it costs setup at
+those inputs and widens the skew. The lead wanted is at least 20 ps at FF and
+at most 40 ps at SS. This window is a goal for choosing each macro's branch,
+and the lead is reported for every macro at SS, TT and FF, but it is not a
+pass or fail rule. What it protects is judged directly:
+
+- The skew over all clk_core and clk_smp sinks, macro clock pins included,
+  is at most 80 ps at SS, TT and FF.
+- Hold is met at every macro input at SS, TT and FF.
+- Setup is met through every macro pin at SS.
+- The hold buffers at macro pins are reported as a cause of their own, and
+  against the macro that they feed.
 
 Each macro clock pin is held back while the tree is built and then hangs on
-a branch of its own: one to five RVT buffers taken from the register tree one
-to three levels above the nearest leaf. RVT delay at FF is about 0.53 of SS,
-against about 0.65 for the SLVT tree, so a branch leads its registers by more
-at FF than at SS. The flow tries 21 branches for each macro and keeps the one
-whose lead, measured at both corners against the registers that feed the
-macro, lies best inside the window.
+a branch of its own: one to five RVT buffers taken from the fourth, fifth or
+sixth net of the register tree above the nearest leaf buffer. The SLVT tree
+keeps about 0.65 of its SS delay at FF and an RVT branch about 0.53, so the
+lead does not scale by one ratio between the corners. For a register path R
+below the common point and a branch B the lead is R - B at SS and about
+0.65 R - 0.53 B at FF. With registers spread over 24 ps, R = 100 to 124 ps
+and B = 84 ps give 16 to 40 ps at SS and at least 20.5 ps at FF, inside the
+window.
+
+The flow builds each of 21 trials (three tap levels, seven branches) on all
+macros at once, measures it at SS and FF in the same session, and keeps for
+each macro the trial of least cost, in ps::
+
+   cost = 3 max(0, Lss - 40) + max(0, 20 - Lff) + 10 max(0, D - W)
+          + 10 max(0, Tss - 345)
+
+Lss is the largest lead over the macro's registers at SS and Lff the smallest
+at FF. D is the larger of the distances from the macro clock to the
+earliest and to the latest clk_core and clk_smp register, and W is 75 ps or
+the spread of those registers where that is wider. D - W is taken at SS and
+at FF, and the worse corner counts. Tss is the latest of those registers at
+SS. An excess at SS weighs three times a shortfall at FF, because it costs
+setup and skew, while a shortfall at FF is paid by the macro's own hold
+buffers. W and the 345 ps keep 5 ps inside the 80 ps skew and 350 ps
+insertion limits for the change to routed wires. Among trials of equal cost
+the one with the latest macro clock at FF is kept once its margin to the
+window reaches 4 ps, because every picosecond of lead at FF widens the skew.
+Where the registers that feed one macro spread too far for any branch (the
+FIFO's write clock, about 50 ps), the cost settles the trade and hold at that
+macro's inputs is repaired with buffers.
+
+The register range is measured with each trial's branches in place, because
+the branches of all macros together load the upper tree nets. On the
+placement of 4aa6625 they delay the latest clk_core register by 12 to 20 ps
+at SS and FF (placement parasitics), enough to pass 350 ps at SS, and the
+insertion term moves every macro to the sixth net. The clocks are all port
+clocks, and the arrivals that the flow measures with both corners loaded
+agree with those of one-corner sessions on the same database within 0.1 ps.
 
 The small clk_smp tree is padded at its root with SLVT BUFx4 buffers until
 the middle of its arrival range meets that of clk_core, so that the crossing
@@ -410,6 +449,20 @@ advance leaves only a few picoseconds over the 50 ps macro hold, so one BUFx2
 clk_core crossing, the scan chains and the ports. Hold-buffer area is reported
 by cause (crossing, macro pins, scan, ports) at SS, TT and FF. These figures
 are estimates until the clock-tree stage reports them.
+
+A hold buffer takes its cause when the flow inserts it, after the clock tree
+and again after global routing, and keeps it in its name (hold_CAUSE_N). The
+cause follows from the pins that the buffer feeds, directly or through the
+hold buffers after it. A scan input (SI of a scan flip-flop, D of a lockup
+latch) is a scan pin, even at the end of a path from scan_in. An output port,
+or the end of a hold path from any other input port, is a port pin. The end of
+a hold path between two different clocks is a crossing pin, a macro input is a
+macro pin, and any other pin is a register pin. A buffer whose pins have more
+than one cause, such as one that feeds both a scan input and a macro pin, is
+counted once, under the first of port, scan, crossing and macro that occurs
+among them, and under register only when none does. A buffer added later under
+another name (by an ECO) is assigned by the same rule when the hand-off report
+is made.
 
 Power grid
 ==========
@@ -437,13 +490,13 @@ Scan
 
 Scan has eight chains, scan_in[i] to scan_out[i]. The flow's own scan
 replacement does not work with this kit, so a project script replaces every
-flip-flop after floorplan and another stitches the chains by location after
-global placement. Synthesis maps to the kit's DFFHQN flip-flops, and each is
-replaced by the SDFH of the same drive (SDFHx1 for most) on the same nets, so
-the functional logic is unchanged. SDFH has only a QN output, and the scan
-input of each flip-flop takes the QN of the one before it, so the data
-inverts at every stage of a chain. The scan shift simulation accounts for
-this inversion.
+flip-flop after floorplan and another stitches the chains, by location after
+global placement and again once the clock tree is built. Synthesis maps to the
+kit's DFFHQN flip-flops, and each is replaced by the SDFH of the same drive
+(SDFHx1 for most) on the same nets, so the functional logic is unchanged. SDFH
+has only a QN output, and the scan input of each flip-flop takes the QN of the
+one before it, so the data inverts at every stage of a chain. The scan shift
+simulation accounts for this inversion.
 
 Each chain takes one eighth of the flip-flops of every domain and passes
 through the domains in a fixed order (clk_cfg, clk_out, clk_core, clk_smp),
@@ -453,11 +506,120 @@ on the first stage of a synchronizer. scan_out is gated by test_mode and
 stays low in the functional mode, and scan_en also drives the test enable of
 every clock gate.
 
+Each hop of a chain is a direct QN to SI wire, so a hop whose capturing
+flip-flop is clocked later than the launching one needs hold buffers at the
+fast corner. The chains are therefore stitched again after the clock tree and
+before timing repair, with the same domains, lockup latches, ends and lengths.
+A domain's share of each chain is cut west to east by the centre of each leaf
+buffer's flip-flops, so that a leaf is split only at a cut. Within a share the
+leaves follow in order of falling clock arrival at the fast corner, and the
+flip-flops of one leaf follow a serpentine over rows of 5 um, so that no hop
+captures later than it launches by more than the skew within one leaf.
+A hop without skew still has a median hold slack of only 17 ps at the fast
+corner (clock to QN, less the SI hold time and the 10 ps uncertainty), so
+about three hops in four keep one hold buffer at the flow's margin of 20 ps.
+
 Thresholds
 ==========
 
 LVT is the first threshold, with RVT and SLVT. SLVT must stay under 25% of
-the cells.
+the cells. Synthesis maps to LVT and RVT only, so SLVT cells enter through
+timing repair and the clock tree. The tree's SLVT BUFx16f buffers and BUFx4
+pads hold the insertion delay under 350 ps and are never swapped back.
+
+The final report returns SLVT cells off the clock network to their LVT twins
+before the final views are written. A twin has the same size and pin shapes,
+so no wire changes, and the swaps are timed on parasitics extracted from the
+routed layout. Cells are taken in order of falling setup slack at SS, in
+batches of at most 1,024, and a cell whose worst path has less than 50 ps is
+kept. A batch is undone when the worst setup slack at SS falls below 50 ps
+(or below its value before the step), when hold slack at SS or FF falls, or
+when a slew or capacitance limit is newly broken. A full timing update at the
+end must confirm the same limits, or every swap is undone. The 50 ps margin is
+the setup repair's (see Timing margins), so the step gives back only what the
+repair left to spare.
+
+The step has no share goal (SLVT_RECOVERY_GOAL = 0): every SLVT cell that
+keeps the margin returns to LVT, which cuts leakage as well as the share. With
+synthesis on LVT and RVT, run 4aa6625-a held 1.0% SLVT cells (784 of 76,050,
+666 of them in the clock tree) with setup repaired to 0 ps; repairing setup to
+50 ps takes more SLVT cells, and the specification's 25% leaves room for them.
+
+Timing margins
+==============
+
+The flow repairs against its own estimate, so each margin is set from the
+difference between the flow's slack and sign-off's at the same endpoints.
+
+Setup is repaired to 50 ps at SS (SETUP_SLACK_MARGIN). Run d214e43-a, whose
+synthesis mapped to SLVT as well, met setup at SS with 48.2 ps to spare. Run
+4aa6625-a, with synthesis on LVT and RVT and setup repaired to 0 ps, read
+16.1 ps at sign-off, the same as the flow's final report. Repairing to 50 ps
+keeps the earlier margin.
+
+Hold is repaired at FF to HOLD_SLACK_MARGIN above the 10 ps uncertainty. The
+figure comes from run 4aa6625-a: flow/scripts/hold_margin.tcl lists the
+fast-corner hold slack of every endpoint as the repair after the tree saw it
+(placement parasitics, flow SDC), and scripts/hold_margin.py compares it with
+sign-off's slack at FF, the lower of the func and shift modes, on the routed
+layout. The shortfall is the flow's slack less sign-off's.
+
+.. list-table:: Hold shortfall at FF, run 4aa6625-a (ps)
+   :header-rows: 1
+
+   * - Endpoints
+     - Flow slack
+     - Count
+     - Worst
+     - 99th percentile
+     - Median
+   * - macro inputs
+     - 15 to 25
+     - 115
+     - 26.9
+     - 26.8
+     - 2.6
+   * - scan inputs
+     - 15 to 25
+     - 1,518
+     - 7.4
+     - 4.8
+     - 0.0
+   * - other
+     - 15 to 25
+     - 394
+     - 8.9
+     - 6.8
+     - -0.2
+   * - macro inputs
+     - 15 to 40
+     - 431
+     - 27.6
+     - 26.5
+     - -0.1
+   * - scan inputs
+     - 15 to 40
+     - 7,218
+     - 14.1
+     - 5.7
+     - 0.3
+   * - other
+     - 15 to 40
+     - 3,102
+     - 13.7
+     - 6.6
+     - 0.1
+
+Every endpoint that the repair could have left at its margin has a flow slack
+under 40 ps. Outside the macros the worst shortfall there is 14.1 ps (a scan
+input), so HOLD_SLACK_MARGIN is 17 ps. The macro inputs are worse, and almost
+all of it is one macro: survivor bank 6 read -6.0 ps at sign-off where the flow
+had repaired it to 20 ps, since its branch is longer once routed than the
+estimate holds. The flow therefore gives every macro clock pin 24 ps of hold
+uncertainty in place of 10 (flow/scripts/cts_finish.tcl), 14 ps more, so that
+a macro input repaired to the margin keeps 17 + 14 - 27.6 = 3.4 ps at
+sign-off. At TT the shortfall against the flow's FF slack is at most 0.2 ps
+outside the macros and 17.0 ps at them, so FF binds.
 
 Resets and mode changes
 =======================
@@ -482,7 +644,8 @@ rst_core_n alone  Slots stop, every channel is marked cold, the registers
                   the FIFO is flushed and register requests wait.
 rst_out_n alone   out_valid, out_data, out_channel and out_gap are 0, the
                   FIFO is flushed, the channels keep running and all 16 gap
-                  flags are set.
+                  flags are set. Blocks that fall due before the core side
+                  resumes are dropped.
 rst_cfg_n alone   cfg_ack and cfg_rdata are 0 and requests are ignored. The
                   configuration is kept.
 Channel enabled   Cold start.
@@ -520,30 +683,58 @@ sees the other side's flag through a ``dem_sync``. Neither side keeps a
 handshake state, so a reset leaves every register of the flush in a known
 state.
 
-#. The core side stops, and holds its write pointer at 0, while it is in reset
-   or sees the out side's flag. After its own reset it stays stopped for 32
-   more clk_core cycles.
-#. The out side stops, and holds its read pointer at 0, while it is in reset
-   or sees the core side's flag. After its own reset it stays stopped for 7
-   more clk_out cycles.
+#. The core side stops while it is in reset or sees the out side's flag.
+   It holds its write pointer at 0 from the cycle after its own flag rises,
+   and at once when it sees the out side's flag. After its own reset it stays
+   stopped for 32 more clk_core cycles.
+#. The out side stops while it is in reset or sees the core side's flag. It
+   holds its read pointer at 0 from the cycle after its own flag rises, and
+   at once when it sees the core side's flag. After its own reset it stays
+   stopped for 7 more clk_out cycles.
+
+A side's flag must be seen on the far side no later than its cleared pointer.
+A pointer seen cleared, or half cleared, while the far side still runs would
+make the out side fetch a stale word, or make the core side count a full FIFO
+and drop a block with DROPPED set. Every crossing path is bounded by one
+clk_core period (1.176 ns) with the clock latencies ignored, the clocks of a
+crossing differ by at most 80 ps, and a synchronizer may take any bit one
+destination edge late. A flag that rises at time t is therefore taken no
+later than the second destination edge after t + 1.256 ns, and a pointer bit
+that changes at t + d no earlier than the first edge after t + d - 0.08 ns.
+For d of at least 1.336 ns the flag is taken at most one edge after the
+pointer. Both sides read the pointer through one register more than the flag
+(the out side's third stage on the write pointer, the core side's binary
+read pointer), so the flag is seen no later than the pointer, and a side that
+sees the flag stops in the same cycle. The core side's write pointer changes
+its Gray register two clk_core cycles after the flag (d = 2.35 ns) and the
+out side's read pointer one clk_out cycle after it (d = 5 ns). The third stage
+has no reset, like the synchronizer before it, because the out side ignores it
+while stopped and stays stopped until the cleared pointer has passed it.
 
 A reset input is held low for at least 8 cycles of the slowest clock that
-observes it, so the other side sees the flag and stops. A side that was reset
-starts only once the other side's cleared pointer has come back through its
-synchronizer. After a reset of clk_core alone, the out side clears its read
-pointer within three clk_out cycles of the core side's flag, and the core side
-sees it three clk_core cycles later, while the core side stays stopped for at
-least 8 clk_out cycles and 32 clk_core cycles. After a reset of clk_out alone,
-the core side's write pointer reaches the out side within three clk_out cycles
-and five clk_core cycles of the flag, while the out side stays stopped for at
-least 15 clk_out cycles. Both hold for any clk_out slower than clk_core. An
-assertion in ``dem_output_fifo`` checks that both pointers are 0 whenever the
-core side starts. While stopped, the core side writes nothing to the FIFO,
-discards the words that the engines deliver, releases their reservations and
-keeps the pending gap flags of all 16 channels set, because the queued blocks
-are lost. While stopped, the out side fetches no new word but still sends the
-word it holds under valid/ready, so out_valid never falls before a transfer
-except under the out side's own reset.
+observes it (80 ns), so the other side sees the flag and stops. A side that
+was reset starts only once the other side's cleared pointer has come back
+through its synchronizer. After a reset of clk_core alone, the out side clears
+its read pointer within five clk_out cycles of the core side's flag, and the
+core side sees it within six clk_core cycles more, while the core side stays
+stopped for at least 80 ns and 32 clk_core cycles. After a reset of clk_out
+alone, the core side's write pointer reaches the out side within seven
+clk_core cycles and five clk_out cycles of the flag, while the out side stays
+stopped for at least 80 ns and 7 clk_out cycles. Both hold for any clk_out
+slower than clk_core. An assertion in ``dem_output_fifo`` checks that both
+pointers are 0 whenever the core side starts.
+
+While stopped, the core side writes nothing to the FIFO, discards the words
+that the engines deliver, releases their reservations and keeps the pending
+gap flags of all 16 channels set, because the queued blocks are lost. From the
+cycle after it stops to the cycle after it resumes, it also stops every
+traceback engine as a channel stop would (``fifo_stop``). An engine drops its
+running trace and its queued blocks, which end their reservations, and takes
+no block that falls due, without setting DROPPED, and the FIFO grants no
+reservation. No block that fell due before the flush ended is therefore
+written after it. While stopped, the out side fetches no new word but still
+sends the word it holds under valid/ready, so out_valid never falls before a
+transfer except under the out side's own reset.
 
 Verification
 ============
@@ -557,8 +748,12 @@ The self-checking testbench ``tb/dem_tb.sv`` instantiates ``dem`` as ``dut``
 and runs one case per ``+test=NAME``, reading its stimuli and expected results
 from ``tests/cases/NAME/``. Both clk_core and clk_smp come from one process,
 so their edges coincide. clk_out and clk_cfg run at 5 ns and 10 ns from
-phases of their own. The bench drives one sample-bus line per clk_smp cycle
-and applies register writes, register reads, resets and framer stalls at the
+phases of their own. Every run is built with ``DEM_SYNC_JITTER``, which takes
+each bit change at a two-flop synchronizer one destination edge late at
+random. The flushes depend on the order in which a flag and a pointer cross,
+and a crossing without delay never reorders them. The bench drives one
+sample-bus line per clk_smp cycle and applies register writes, register
+reads, resets and framer stalls at the
 bus lines given in the case. It compares every decided byte of every channel,
 with out_gap, and every register at the end against the reference model.
 Assertions hold the valid/ready and four-phase handshakes, the reset windows
@@ -602,11 +797,20 @@ reset_smp   rst_smp_n alone for 100 clk_smp cycles in   Restart of every enabled
             restart; channels 0 to 3, 8 and 9, with     out_gap, an access right
             channel 8 starting 57 rounds after 9        after, gap flags per channel
 reset_core  rst_core_n alone with out_ready low and a   Word on offer delivered, every
-            byte on offer, configuration written again  register's default in the first
-                                                        accesses, relaxed flush check
+            byte on offer, configuration written        register's default in the first
+            again. Then 24 rst_core_n of 100 ns with    accesses, relaxed flush check.
+            an empty FIFO and an idle out side, each    No byte after any of the 24,
+            after 1 to 16 channels delivered a block    DROPPED = 0 and ENABLE = 0
+            and at a new phase                          after each
 reset_out   rst_out_n alone with out_ready low and a    out_valid low in reset, an
-            byte on offer                               access right after, relaxed
-                                                        flush check
+            byte on offer. Then 12 rst_out_n of         access right after, relaxed
+            exactly 80 ns at the full block rate, 40    flush check. DROPPED = 0 after
+            to 260 ns ahead of a wave. All channels     each of the 44. After the 12,
+            are enabled again together, and 32 more     out_gap on every channel's
+            rst_out_n come while a wave's words are     first byte and no block that
+            granted. Then 13 channels run five waves    fell due before the flush
+            with out_ready low                          ended. The 65 words of the
+                                                        fill are held without a drop
 reset_cfg   rst_cfg_n alone during traffic, with a      The write performed exactly
             CHANNEL_CONFIG write accepted just before   once, cfg_ack low in reset,
             it                                          configuration kept
@@ -628,6 +832,12 @@ the model's first block with out_gap and match every block from there on. In
 the overrun run channel 1 must match the model up to the burst and deliver a
 byte with out_gap after it, and after the restart its decided symbols must
 follow the model's at some alignment.
+
+The fill at the end of reset_out is exact. Its 65 words are 64 in the FIFO
+and one on offer, so a reservation that a flush failed to return drops the
+last block. The 32 flushes before it step by 5 ns over the 150 ns in which a
+wave's finished words are granted, mostly one every four clk_core cycles, so
+that some of them meet a grant in the cycle the core side stops.
 
 The model regenerates every case from fixed seeds (``model/make_cases.py``).
 ``model/tables.py --check`` compares the committed tables with their
@@ -657,5 +867,14 @@ RTL freeze
 
 The RTL is frozen from commit 82827f5. A later RTL change needs a reason from
 a report, a review or a failing test, and the commit that makes it names that
-reason.
+reason. The changes after the freeze are these.
+
+- The output FIFO clears each side's outgoing Gray pointer only after that
+  side's flush flag is sure to be seen first, and the out side reads the write
+  pointer through a third register, because a pointer seen cleared before the
+  flag sent stale bytes or dropped a block (Dansville-DEM design review,
+  section Review of the changes, R1).
+- The traceback engines drop their reservations and traces, and take no
+  block, while the core side of the FIFO is stopped, because a block granted
+  just before an rst_out_n flush was written after it (same section, R2).
 
