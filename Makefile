@@ -45,7 +45,7 @@ synth: inputs
 
 # a later stage never synthesizes on its own, since only the synth target maps without SLVT
 synthesized: inputs
-	@test -f $(RESULTS)/1_synth.v || $(MAKE) --no-print-directory synth
+	@test -f $(RESULTS)/1_synth.odb || $(MAKE) --no-print-directory synth
 
 floorplan: synthesized
 	$(ORFS) floorplan
