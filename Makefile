@@ -94,6 +94,8 @@ route: synthesized
 
 final: synthesized
 	$(ORFS) finish
+	IMAGE_STAGE=6_final $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_dump.tcl RUN_LOG_NAME_STEM=6_final_image
+	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(REPORTS)/6_final_layout.tsv -rd png=$(REPORTS)/6_final.png
 
 SIGNOFF_OUT ?= build/signoff/dem
 SIGNOFF_JOBS ?= 4
