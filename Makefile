@@ -93,6 +93,8 @@ route: synthesized
 	$(ORFS) route
 
 final: synthesized
+	$(ORFS) $(CURDIR)/$(RESULTS)/6_1_fill.odb $(CURDIR)/$(RESULTS)/6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slvt_recovery.tcl RUN_LOG_NAME_STEM=6_0_slvt_recovery
 	$(ORFS) finish
 	IMAGE_STAGE=6_final $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_dump.tcl RUN_LOG_NAME_STEM=6_final_image
 	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(REPORTS)/6_final_layout.tsv -rd png=$(REPORTS)/6_final.png

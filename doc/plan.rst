@@ -527,10 +527,17 @@ the cells. Synthesis maps to LVT and RVT only, so SLVT cells enter through
 timing repair and the clock tree. The tree's SLVT BUFx16f buffers and BUFx4
 pads hold the insertion delay under 350 ps and are never swapped back.
 
-The final report returns SLVT cells off the clock network to their LVT twins
-before the final views are written. A twin has the same size and pin shapes,
-so no wire changes, and the swaps are timed on parasitics extracted from the
-routed layout. Cells are taken in order of falling setup slack at SS, in
+SLVT cells off the clock network return to their LVT twins before the final
+views are written. A twin has the same size and pin shapes, so no wire
+changes, and the swaps are timed on parasitics extracted from the routed
+layout. The swaps are chosen in a session of their own on the filled
+database (flow/scripts/slvt_recovery.tcl), which writes them to a list, and
+the final report's session makes them (flow/scripts/slvt_apply.tcl). That
+session must not extract, because extraction drops the router's patch wires
+from the database in memory: run dcae1fe-a chose and made the swaps in the
+final report's session, and its final database lost every patch (24,726 M2
+minimum-area markers at sign-off, and 10 wire ends that the GDS drew shorter
+than the database). Cells are taken in order of falling setup slack at SS, in
 batches of at most 1,024, and a cell whose worst path has less than 50 ps is
 kept. A batch is undone when the worst setup slack at SS falls below 50 ps
 (or below its value before the step), when hold slack at SS or FF falls, or

@@ -90,8 +90,9 @@ export POST_GLOBAL_ROUTE_TCL = $(DEM_FLOW)/grt_finish.tcl
 
 # final report: SLVT cells with at least the margin (ps) of setup slack at SS go back to LVT until
 # at most the goal (% of cells) is SLVT. The margin is the setup repair's, and the goal 0, so
-# that every SLVT cell that the repair left with slack to spare returns to LVT.
-export PRE_FINAL_REPORT_TCL = $(DEM_FLOW)/slvt_recovery.tcl
+# that every SLVT cell that the repair left with slack to spare returns to LVT. The Makefile's
+# final target chooses them (slvt_recovery.tcl) ahead of the final report, which swaps them.
+export PRE_FINAL_REPORT_TCL = $(DEM_FLOW)/slvt_apply.tcl
 export SLVT_RECOVERY_MARGIN = 50
 export SLVT_RECOVERY_GOAL = 0
 export POST_FINAL_REPORT_TCL = $(DEM_FLOW)/final_timing.tcl

@@ -1,4 +1,11 @@
+# the swaps are chosen here, in a session of their own, and made by slvt_apply.tcl before the final
+# report writes the database: extract_parasitics drops the router's patch wires from the database
+# in memory, so the session that writes the final views must not extract first
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(DEM_FLOW)/layer_rc.tcl
+set swap_file $::env(RESULTS_DIR)/6_slvt_swaps.txt
+set swap_list [open $swap_file w]
 
 # logic cells as the SLVT share counts them
 proc logic_cells {block} {
@@ -135,6 +142,7 @@ set allowed [expr {int(floor($goal / 100.0 * $total))}]
 utl::info FLW 960 [format "SLVT before recovery: %d of %d cells (%.2f%%), goal %d (%.1f%%)" \
   $slvt_before $total [expr {100.0 * $slvt_before / $total}] $allowed $goal]
 if {$slvt_before <= $allowed} {
+  close $swap_list
   return
 }
 
@@ -247,3 +255,12 @@ foreach corner $::env(CORNERS) {
       [dict get $reference $corner,$side,wns] [dict get $final $corner,$side,wns]]
   }
 }
+
+# the cells that stay swapped, for slvt_apply.tcl
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+  set name [$inst getName]
+  if {[dict exists $slvt_masters $name] && [$inst getMaster] ne [dict get $slvt_masters $name]} {
+    puts $swap_list "$name [[$inst getMaster] getName]"
+  }
+}
+close $swap_list
