@@ -7,3 +7,9 @@ e3d8c7f-b,global route (detailed route stopped),0.000,0.000,0.000,0,,9560.1
 ba4f0d4-c,gds and sign-off,0.000,0.000,-0.040,0,0,9571.2
 bd58bc7-a,gds and sign-off,0.000,0.000,0.000,0,0,9575.3
 d214e43-a,gds and sign-off,0.000,0.000,-0.004,0,0,9689.9
+73989be-a,synthesis (stopped: the working tree's RTL changed under it),,,,,,
+4aa6625-a,gds; sign-off slack clocks electrical,0.000,0.000,-0.006,0,,
+4aa6625-scan,cts only (chains restitched by leaf; 2 threads),0.000,0.000,0.000,,,9594.0
+4aa6625-clock,cts only (macro branches chosen on both corners; 2 threads),0.000,0.000,0.000,,,
+dcae1fe-a,gds and sign-off (final database lost its patches),0.000,0.000,0.000,0,18711,9466.1
+dcae1fe-b,final stage again (commit 86f20fc) and sign-off,0.000,0.000,0.000,0,0,9466.1
