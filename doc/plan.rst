@@ -550,7 +550,8 @@ The step has no share goal (SLVT_RECOVERY_GOAL = 0): every SLVT cell that
 keeps the margin returns to LVT, which cuts leakage as well as the share. With
 synthesis on LVT and RVT, run 4aa6625-a held 1.0% SLVT cells (784 of 76,050,
 666 of them in the clock tree) with setup repaired to 0 ps; repairing setup to
-50 ps takes more SLVT cells, and the specification's 25% leaves room for them.
+50 ps took 1,378 SLVT cells in run dcae1fe-b, of which the step returned 522,
+leaving 856 (1.2%, 673 of them in the clock tree).
 
 Timing margins
 ==============
