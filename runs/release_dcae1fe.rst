@@ -70,7 +70,7 @@ four-state reset simulation, clock insertion, skew and macro hold and setup
 at SS, TT and FF, hold buffers at each corner, the SLVT share and
 utilization.
 
-Release 1.0 is commit 55c649d. ``signoff run signoff/dem.toml --release``
+The release candidate was commit 55c649d. ``signoff run signoff/dem.toml --release``
 on the database of dcae1fe-b (commit 55c649d, 4 jobs, 33 minutes)::
 
     PASS  record       16 of 16 items passed
@@ -182,3 +182,7 @@ Not run
 A ``make signoff`` of the release commit from a fresh clone was not run in
 full: the release figures come from dcae1fe-b, whose stages up to the filled
 database are those of the fresh-clone run dcae1fe-a.
+
+Run f668755-a (``runs/release_f668755.rst``) is that ``make signoff``, of
+commit f668755, whose build inputs are those of 55c649d. It repeated every
+figure above, and release 1.0 is commit f668755.

@@ -13,3 +13,4 @@ d214e43-a,gds and sign-off,0.000,0.000,-0.004,0,0,9689.9
 4aa6625-clock,cts only (macro branches chosen on both corners; 2 threads),0.000,0.000,0.000,,,
 dcae1fe-a,gds and sign-off (final database lost its patches),0.000,0.000,0.000,0,18711,9466.1
 dcae1fe-b,final stage again (commit 86f20fc) and sign-off,0.000,0.000,0.000,0,0,9466.1
+f668755-a,gds; sign-off; own checks; hand-off (fresh clone; release 1.0),0.000,0.000,0.000,0,0,9466.1

@@ -8,48 +8,48 @@ hands the decided bytes to the frame synchronizer. The block is one flat level,
 OpenROAD-flow-scripts and the project's own floorplan, power grid, scan and
 clock hooks.
 
-Release 1.0 is commit 55c649d. Its figures come from run dcae1fe-b
-(`runs/release_dcae1fe.rst`): the routed database of run dcae1fe-a, a
-`make signoff` of commit dcae1fe from a fresh clone, with the final stage run
-again by the scripts of commit 86f20fc. On that database the design is
-**signed off**: `signoff run signoff/dem.toml` gave SIGNOFF PASS (28 checks
-passed, the rest not applicable) and wrote `runs/signoff.csv`, and
-`signoff run signoff/dem.toml --release` gave SIGNOFF PASS (29 checks passed).
-Every project check passes, and `signoff/pending` is empty. A full
-`make signoff` of the release commit from a fresh clone has not been run (see
-Known weaknesses). The RTL is frozen from commit 82827f5, with the two
-changes listed in `doc/plan.rst`, section RTL freeze.
+Release 1.0 is commit f668755. Its figures come from run f668755-a
+(`runs/release_f668755.rst`): one `make signoff SIGNOFF_FLAGS=--record` of
+that commit from a fresh clone with an empty build folder, at 8 threads. On
+its database the design is **signed off**: `signoff run signoff/dem.toml`
+gave SIGNOFF PASS (28 checks passed, the rest not applicable) and wrote
+`runs/signoff.csv`, and `signoff run signoff/dem.toml --release` gave
+SIGNOFF PASS (29 checks passed). Every project check passes, `make handoff`
+wrote and read back every view, and `signoff/pending` is empty. The run
+repeated run dcae1fe-b figure for figure (`runs/release_dcae1fe.rst` has the
+closure changes that led to it). The RTL is frozen from commit 82827f5, with
+the two changes listed in `doc/plan.rst`, section RTL freeze.
 
-![Routed layout, run dcae1fe-b](runs/final_layout.png)
+![Routed layout, run f668755-a](runs/final_layout.png)
 
 ## Targets and results
 
-Figures come from run dcae1fe-b (sign-off and the own checks, commit 55c649d)
+Figures come from run f668755-a (sign-off and the own checks, commit f668755)
 unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload | at least 420 Msym/s | 424.95 Msym/s | bench run workload |
-| clk_core 850 MHz, setup at SS with 5% OCV and 35 ps | slack >= 0 | +50.3 ps (func) | dcae1fe-b |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +40.0, +22.7, +9.7 ps (worst of func and shift) | dcae1fe-b |
-| Clock skew, clk_core and clk_smp with the macro clock pins | 80 ps | 51.6, 57.6, 65.2 ps at SS, TT, FF | dcae1fe-b, own check |
-| Clock insertion delay, latest sink | at most 350 ps | 302.3 ps (clk_core, SS), 286.1 ps (clk_smp, SS) | dcae1fe-b, own check |
-| Macro inputs | hold met at SS, TT, FF; setup at SS | hold +41.0, +24.9, +18.6 ps; setup +376.7 ps | dcae1fe-b, own check |
-| Macro clock lead (goal for each branch) | 20 ps at FF to 40 ps at SS | met by 47 of 62 pin and corner cases, worst 25.9 ps short at FF | dcae1fe-b, own check |
-| Hold buffers | under 10% of cell area at each corner | 3.55% (4,675 buffers, 340.8 um2; 279.4 um2 of it scan) | dcae1fe-b, own check |
-| SLVT cells | at most 25% | 1.2% (856 of 72,668, 673 of them in the clock tree) | dcae1fe-b, own check |
-| Starting utilization | 53% | 53.0% at placement, 55.2% final | dcae1fe-b, own check |
-| Die area (outline at 53%) | at most 28,022 um2 | 28,021.6 um2 (die 332.64 x 84.24 um) | dcae1fe-b |
-| Static IR drop | 2% per rail | 1.04% (7.3 mV) VDD, 0.96% (6.7 mV) VSS | dcae1fe-b |
-| Slew, capacitance, fanout | Liberty's limits | no pin over | dcae1fe-b |
-| DRC, LVS, routing | no marker | 0 router violations, DRC 0 beyond the stock markers, LVS passed | dcae1fe-b |
-| RTL against the final netlist | every register proved | 7,475 of 7,475 registers and 1,814 macro inputs proved | dcae1fe-b |
-| Four-state reset simulation | no unknown control output | none in 426 samples | dcae1fe-b, own check |
-| Scan shift | every chain | 8 chains, 7,473 flip-flops | dcae1fe-b, own check |
-| Placed cells | about 50,000 (plan) | 72,668 (66,047 synthesized) | dcae1fe-b |
-| Line and branch coverage | 90% | 99.6% and 98.8% | dcae1fe-b |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85.0% | dcae1fe-b |
-| Power (workload, TT) | not bounded | 126.3 mW, 94.2 mW of it in the macros | dcae1fe-b |
+| clk_core 850 MHz, setup at SS with 5% OCV and 35 ps | slack >= 0 | +50.3 ps (func) | f668755-a |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +40.0, +22.7, +9.7 ps (worst of func and shift) | f668755-a |
+| Clock skew, clk_core and clk_smp with the macro clock pins | 80 ps | 51.6, 57.6, 65.2 ps at SS, TT, FF | f668755-a, own check |
+| Clock insertion delay, latest sink | at most 350 ps | 302.3 ps (clk_core, SS), 286.1 ps (clk_smp, SS) | f668755-a, own check |
+| Macro inputs | hold met at SS, TT, FF; setup at SS | hold +41.0, +24.9, +18.6 ps; setup +376.7 ps | f668755-a, own check |
+| Macro clock lead (goal for each branch) | 20 ps at FF to 40 ps at SS | met by 47 of 62 pin and corner cases, worst 25.9 ps short at FF | f668755-a, own check |
+| Hold buffers | under 10% of cell area at each corner | 3.55% (4,675 buffers, 340.8 um2; 279.4 um2 of it scan) | f668755-a, own check |
+| SLVT cells | at most 25% | 1.2% (856 of 72,668, 673 of them in the clock tree) | f668755-a, own check |
+| Starting utilization | 53% | 53.0% at placement, 55.2% final | f668755-a, own check |
+| Die area (outline at 53%) | at most 28,022 um2 | 28,021.6 um2 (die 332.64 x 84.24 um) | f668755-a |
+| Static IR drop | 2% per rail | 1.04% (7.3 mV) VDD, 0.96% (6.7 mV) VSS | f668755-a |
+| Slew, capacitance, fanout | Liberty's limits | no pin over | f668755-a |
+| DRC, LVS, routing | no marker | 0 router violations, DRC 0 beyond the stock markers, LVS passed | f668755-a |
+| RTL against the final netlist | every register proved | 7,475 of 7,475 registers and 1,814 macro inputs proved | f668755-a |
+| Four-state reset simulation | no unknown control output | none in 426 samples | f668755-a, own check |
+| Scan shift | every chain | 8 chains, 7,473 flip-flops | f668755-a, own check |
+| Placed cells | about 50,000 (plan) | 72,668 (66,047 synthesized) | f668755-a |
+| Line and branch coverage | 90% | 99.6% and 98.8% | f668755-a |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85.0% | f668755-a |
+| Power (workload, TT) | not bounded | 126.3 mW, 94.2 mW of it in the macros | f668755-a |
 
 ## Tools
 
@@ -126,23 +126,19 @@ eight chains (`scan-shift`), the four-state reset simulation in Icarus
 SS, TT and FF with the macro clock lead reported as a goal (`clock-tree`),
 hold-buffer area by cause at each corner (`hold-buffers`), the SLVT share
 with a table of the stage that placed each SLVT cell (`slvt-share`) and
-utilization (`utilization`). On run dcae1fe-b every one of them passes.
+utilization (`utilization`). On run f668755-a every one of them passes.
 
 ## Known weaknesses
 
-- A `make signoff` of the release commit from a fresh clone has not run in
-  full. The release figures come from run dcae1fe-b, whose stages up to the
-  filled database are those of the fresh-clone run dcae1fe-a; only the final
-  stage was run again after the SLVT recovery was split from it.
 - The macro clock lead is a goal for choosing each branch, not a limit. On
-  run dcae1fe-b 15 of the 62 judged cases (31 macro clock pins at SS and at
+  run f668755-a 15 of the 62 judged cases (31 macro clock pins at SS and at
   FF) miss the window of 20 ps at FF to 40 ps at SS, by up to 25.9 ps at FF
   (input macro 1's read clock). The four input macros' read clocks, which
   lag their few registers, miss the most. Hold at
   every macro input and the skew over all sinks, which the window protects,
   are met at all three corners (own check clock-tree).
-- Scan hold buffers remain the largest cause (3,833 of 4,628, 279.4 um2, run
-  dcae1fe-a). A hop within one clock leaf has only about 17 ps of hold slack
+- Scan hold buffers remain the largest cause (3,833 of 4,675, 279.4 um2, run
+  f668755-a). A hop within one clock leaf has only about 17 ps of hold slack
   of its own at FF against the 10 ps uncertainty and the 17 ps margin.
 - The hold margin and the macro-pin uncertainty of the flow come from one
   run (4aa6625-a, `doc/plan.rst`, Timing margins), measured before the
