@@ -82,6 +82,8 @@ ci:
 	cd model && python3 tables.py --check && python3 check_model.py && python3 check_byte_order.py
 	python3 model/make_cases.py && git diff --exit-code --stat tests/cases
 	signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
+	$(MAKE) --no-print-directory eco-copy
+	$(MAKE) --no-print-directory eco-bench ECO_BENCH_OUT=build/signoff-eco-ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CURDIR)/$(GLOBAL_PLACED)
@@ -123,6 +125,9 @@ signoff:
 include scripts/handoff.mk
 
 -include scripts/checks.mk
+
+# the release 1.1 copy: patched sources, their checks, synthesis and timing excerpts
+-include eco/copy.mk
 
 clean:
 	rm -rf $(BUILD)
