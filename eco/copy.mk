@@ -68,7 +68,7 @@ eco-synth: eco-tree
 	fi; \
 	echo $$hash > $(ECO_SYNTH)/synth.inputs
 	@start=$$(date +%s); \
-	files="$$(ls $(CURDIR)/$(ECO_COPY)/rtl/*.sv | LC_ALL=C sort) $$(ls $(CURDIR)/$(ECO_COPY)/rtl/macros/*.sv | LC_ALL=C sort)"; \
+	files="$$(ls $(CURDIR)/$(ECO_COPY)/rtl/*.sv | LC_ALL=C sort | xargs) $$(ls $(CURDIR)/$(ECO_COPY)/rtl/macros/*.sv | LC_ALL=C sort | xargs)"; \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
 	  RTL_FILES="$$files" synth && \
@@ -98,3 +98,31 @@ timing-excerpts:
 	done
 	cat $(EXCERPT_WORK)/excerpt_SS.rst $(EXCERPT_WORK)/excerpt_FF.rst > $(EXCERPT_OUT)
 	@echo "timing-excerpts: $(EXCERPT_OUT), $$(wc -l < $(EXCERPT_OUT)) lines"
+
+# hand-off views of the ECO database against release 1.0's: every Liberty arc within 1 ps and the
+# LEF unchanged, so that the chip need not be integrated again
+COMPARE_FIRST ?= build/handoff_1.0
+COMPARE_SECOND ?= $(HANDOFF)
+COMPARE_DAMAGED = $(ECO)/compare_damaged
+
+.PHONY: handoff-compare handoff-compare-damaged
+
+handoff-compare:
+	python3 scripts/liberty_compare.py $(COMPARE_FIRST) $(COMPARE_SECOND)
+
+# the comparison must reject a copy of the first set whose first clock-to-output value at SS is 2 ps later
+handoff-compare-damaged:
+	rm -rf $(COMPARE_DAMAGED)
+	mkdir -p $(COMPARE_DAMAGED)
+	cp $(COMPARE_FIRST)/dem*.lib $(COMPARE_FIRST)/dem.lef $(COMPARE_DAMAGED)/
+	awk '/time_unit/ { step = ($$0 ~ /ps/) ? 2 : 0.002 } \
+	  !done && /cell_rise/ { armed = 1 } \
+	  armed && /values/ { inside = 1 } \
+	  inside && match($$0, /"-?[0-9.]+(e-?[0-9]+)?/) { value = substr($$0, RSTART + 1, RLENGTH - 1); \
+	    $$0 = substr($$0, 1, RSTART) sprintf("%.6g", value + step) substr($$0, RSTART + RLENGTH); inside = 0; armed = 0; done = 1 } \
+	  { print }' $(COMPARE_FIRST)/dem_ss.lib > $(COMPARE_DAMAGED)/dem_ss.lib
+	-diff $(COMPARE_FIRST)/dem_ss.lib $(COMPARE_DAMAGED)/dem_ss.lib
+	-python3 scripts/liberty_compare.py $(COMPARE_FIRST) $(COMPARE_DAMAGED) > $(COMPARE_DAMAGED)/compare.log
+	@cat $(COMPARE_DAMAGED)/compare.log
+	@grep -q '^FAIL' $(COMPARE_DAMAGED)/compare.log && grep -q 'differs by 2.00 ps' $(COMPARE_DAMAGED)/compare.log && \
+	  echo "handoff-compare-damaged: the comparison rejects the damaged set"
