@@ -92,20 +92,29 @@ proc group_of {path} {
   return [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
 }
 
-proc table {channel groups paths} {
+proc plural {number noun} {
+  return [expr {$number == 1 ? "1 $noun" : "$number ${noun}s"}]
+}
+
+# path ends last only until the next search, so each is turned into a row at once
+proc rows {paths {group ""}} {
   set rows {}
-  foreach group $groups path $paths {
-    lappend rows [list $group [format %.1f [get_property $path slack]] \
+  foreach path $paths {
+    lappend rows [list [expr {$group eq "" ? [group_of $path] : $group}] [format %.1f [get_property $path slack]] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
       [expr {[touches $path] ? "yes" : ""}]]
   }
+  return $rows
+}
+
+proc table {channel rows} {
   set widths {5 10 10 8 6}
   foreach row $rows {
     set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
   }
   set rule [join [lmap width $widths {string repeat = $width}] "  "]
   puts $channel $rule
-  puts $channel [join [lmap width $widths title {group {slack (ps)} startpoint endpoint marked}] {format %-*s $width $title}] "  "]
+  puts $channel [string trimright [join [lmap width $widths title {group {slack (ps)} startpoint endpoint marked} {format %-*s $width $title}] "  "]]
   puts $channel $rule
   foreach row $rows {
     puts $channel [string trimright [join [lmap width $widths cell $row {format %-*s $width $cell}] "  "]]
@@ -114,15 +123,11 @@ proc table {channel groups paths} {
 }
 
 # worst paths of each path group
-set groups {}
-set paths {}
+set worst {}
 foreach group [sta::path_group_names] {
   if {$group ne "unconstrained"} {
-    foreach path [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count $count \
-      -endpoint_path_count 1 -sort_by_slack] {
-      lappend groups $group
-      lappend paths $path
-    }
+    lappend worst {*}[rows [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] $group]
   }
 }
 
@@ -131,11 +136,11 @@ set title [format "%s at %s, mode %s" [string totitle $check] $corner $::env(DEM
 puts $channel $title
 puts $channel [string repeat - [string length $title]]
 puts $channel ""
-puts $channel "Worst $count paths of each path group of [file tail $odb] with [file tail $spef], one a"
-puts $channel "endpoint, slack in ps. A path is marked when it passes through a cell or net $rule"
-puts $channel "([llength $marked_cells] cells and [llength $marked_nets] nets match)."
+puts $channel "Worst $count paths of each path group, one an endpoint, from [file tail $odb] with"
+puts $channel "[file tail $spef]. Slack is in ps. Marked paths pass through a cell or net $rule"
+puts $channel "([plural [llength $marked_cells] cell] and [plural [llength $marked_nets] net] match)."
 puts $channel ""
-table $channel $groups $paths
+table $channel $worst
 puts $channel ""
 
 # worst paths through the marked objects, which the table above may not reach
@@ -147,12 +152,12 @@ if {[llength $marked_cells] + [llength $marked_nets]} {
   if {[llength $marked_nets]} {
     lappend through {*}[get_nets $marked_nets]
   }
-  set paths [find_timing_paths -path_delay $side -through $through -group_path_count $count \
-    -endpoint_path_count 1 -sort_by_slack]
+  set found [rows [find_timing_paths -path_delay $side -through $through -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack]]
   puts $channel "Worst $count paths through the marked cells and nets:"
   puts $channel ""
-  if {[llength $paths]} {
-    table $channel [lmap path $paths {group_of $path}] $paths
+  if {[llength $found]} {
+    table $channel $found
   } else {
     puts $channel "No timed path passes through them."
   }
