@@ -124,5 +124,7 @@ include scripts/handoff.mk
 
 -include scripts/checks.mk
 
+-include scripts/eco_db.mk
+
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,166 @@
+proc eco_is_fill {inst} {
+  return [[$inst getMaster] isFiller]
+}
+
+proc eco_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc eco_overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# centre of the placed cells on a cell's nets, clock, scan and wide nets aside; cells with no
+# placed neighbour take the centre of those already seeded, over a few rounds
+proc eco_seed {movers} {
+  set pending $movers
+  for {set round 0} {$round < 4 && [llength $pending]} {incr round} {
+    set next {}
+    foreach inst $pending {
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI} ||
+            [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [$neighbour isPlaced] && ![eco_is_fill $neighbour]} {
+            set box [$other getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+          }
+        }
+      }
+      if {$count == 0} {
+        lappend next $inst
+        continue
+      }
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    set pending $next
+  }
+  if {[llength $pending]} {
+    utl::error FLW 975 "[llength $pending] new cells have no placed neighbour, first [[lindex $pending 0] getName]"
+  }
+}
+
+# places the movers in free sites near their seeds and moves nothing else: fill is taken out
+# around the seeds, every other cell is locked for detailed placement, and the fill that a mover
+# does not cover goes back under its own name, the remaining gaps taking new fill
+proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
+  set block [ord::get_db_block]
+  set unplaced [lmap inst $movers {expr {[$inst isPlaced] ? [continue] : $inst}}]
+  eco_seed $unplaced
+  set seeds [dict create]
+  set windows {}
+  set dx [ord::microns_to_dbu $half_width]
+  set dy [ord::microns_to_dbu $half_height]
+  foreach inst $movers {
+    lassign [$inst getLocation] x y
+    dict set seeds [$inst getName] [list $x $y]
+    lappend windows [list [expr {$x - $dx}] [expr {$y - $dy}] [expr {$x + $dx}] [expr {$y + $dy}]]
+  }
+
+  set mover_names [dict create]
+  foreach inst $movers {
+    dict set mover_names [$inst getName] 1
+  }
+  set removed {}
+  set statuses [dict create]
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $mover_names $name]} {
+      continue
+    }
+    if {[eco_is_fill $inst]} {
+      set box [eco_box $inst]
+      foreach window $windows {
+        if {[eco_overlaps $box $window]} {
+          lappend removed [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $box]
+          odb::dbInst_destroy $inst
+          break
+        }
+      }
+      continue
+    }
+    dict set statuses $name [$inst getPlacementStatus]
+    dict set locations $name [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  detailed_placement
+
+  dict for {name status} $statuses {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus $status
+  }
+
+  # fill back where it fits, and any fill that a mover now covers goes
+  set boxes [lmap inst $movers {eco_box $inst}]
+  set restored 0
+  foreach entry $removed {
+    lassign $entry name master_name x y orient status box
+    set covered 0
+    foreach mover $boxes {
+      if {[eco_overlaps $box $mover]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+  }
+  set covered_fill 0
+  foreach inst [$block getInsts] {
+    if {[eco_is_fill $inst] && ![dict exists $mover_names [$inst getName]]} {
+      set box [eco_box $inst]
+      foreach mover $boxes {
+        if {[eco_overlaps $box $mover]} {
+          odb::dbInst_destroy $inst
+          incr covered_fill
+          break
+        }
+      }
+    }
+  }
+  filler_placement -prefix $::env(ECO_PREFIX)fill_ $::env(FILL_CELLS)
+
+  # nothing but the movers may have moved
+  set moved 0
+  dict for {name location} $locations {
+    if {[[$block findInst $name] getLocation] ne $location} {
+      incr moved
+    }
+  }
+  set displacement 0.0
+  foreach inst $movers {
+    lassign [dict get $seeds [$inst getName]] x y
+    lassign [$inst getLocation] final_x final_y
+    set displacement [expr {max($displacement, [ord::dbu_to_microns [expr {abs($final_x - $x) + abs($final_y - $y)}]])}]
+  }
+  utl::info FLW 976 "[llength $movers] cells placed, at most [format %.2f $displacement] um from their seeds;\
+ [expr {[llength $removed] - $restored + $covered_fill}] fill cells removed, $restored put back; $moved other cells moved"
+  if {$moved} {
+    utl::error FLW 977 "$moved cells that were not to move have moved"
+  }
+  check_placement -verbose
+}

@@ -1,0 +1,223 @@
+# setup and hold repair of the paths through the changed nets, with the flow's margins and
+# placement parasitics. The repairs are written as edit commands for a session that never
+# extracts; this one writes no database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_2_place.odb eco_0_base.sdc
+source $::env(ECO_SCRIPTS)/edits.tcl
+source $::env(ECO_SCRIPTS)/placing.tcl
+source $::env(DEM_FLOW)/hold_buffers.tcl
+set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
+
+# macro clock pins keep the flow's 24 ps of hold uncertainty, which the new macro input paths need
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
+        lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold 24 $macro_clock_pins
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set touched [eco_marked_nets]
+set touched_set [dict create]
+foreach name $touched {
+  dict set touched_set $name 1
+}
+
+# a path through a changed net passes its driver, or a port on it
+proc through_pins {names} {
+  set pins {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [sta::find_pin [$bterm getName]]
+    }
+  }
+  return $pins
+}
+
+proc touched_slack {corner side} {
+  set paths [find_timing_paths -through [through_pins [eco_marked_nets]] -corner $corner -path_delay $side \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc figures {label} {
+  set line $label
+  foreach {corner side} {slow max fast min} {
+    append line [format " %s %s: touched %.1f ps, overall %.1f ps;" $corner $side \
+      [touched_slack $corner $side] [sta::worst_slack -corner $corner -$side]]
+  }
+  utl::info FLW 993 $line
+}
+figures "before repair"
+
+# only the new cells and the changed nets may be repaired
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  if {![string match $prefix* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $touched_set [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      dict set before_nets [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [$net getName]
+    }
+  } else {
+    $net setDoNotTouch 1
+  }
+}
+set before_netnames [dict create]
+foreach net [$block getNets] {
+  dict set before_netnames [$net getName] 1
+}
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# new cells take the prefix, hold buffers by the cause of their loads as in the flow
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_masters $name]} {
+    continue
+  }
+  if {[regexp {^hold} $name]} {
+    set causes [lmap load [dem_hold_loads $inst] {
+      expr {$load eq "port" ? "port" : [[[$load getInst] getMaster] isBlock] ? "macro" :
+            [[$load getMTerm] getName] eq "SI" ? "scan" : "register"}
+    }]
+    set kind hold_register
+    foreach cause {port scan macro} {
+      if {$cause in $causes} {
+        set kind hold_$cause
+        break
+      }
+    }
+  } else {
+    set kind [string tolower [regsub -all {[^A-Za-z]} $name {}]]
+  }
+  set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+  while {[$block findInst $prefix${kind}_$index] ne "NULL"} {
+    incr index
+  }
+  $inst rename $prefix${kind}_$index
+  dict set counts $kind [expr {$index + 1}]
+}
+set net_index 0
+foreach net [$block getNets] {
+  if {![dict exists $before_netnames [$net getName]] && ![string match $prefix* [$net getName]]} {
+    while {[$block findNet ${prefix}net_$net_index] ne "NULL"} {
+      incr net_index
+    }
+    $net rename ${prefix}net_$net_index
+  }
+}
+
+# new and resized cells are placed as the edits were
+set movers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    if {![eco_is_fill $inst]} {
+      lappend movers $inst
+    }
+  }
+}
+if {[llength $movers]} {
+  eco_legalize $movers
+  estimate_parasitics -placement
+}
+figures "after repair"
+
+# the repairs as edit commands
+set commands {}
+set added {}
+foreach net [$block getNets] {
+  if {![dict exists $before_netnames [$net getName]]} {
+    lappend commands [list eco_add_net [$net getName]]
+  }
+}
+set after_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set after_names $name 1
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before_masters $name]} {
+    lappend commands [list eco_add_cell $name $master]
+    lappend added $inst
+  } elseif {[dict get $before_masters $name] ne $master} {
+    lappend commands [list eco_resize $name $master]
+  }
+}
+set connections [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set connections [list [$inst getName] [[$iterm getMTerm] getName]] [[$iterm getNet] getName]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if {![dict exists $before_nets $key] || [dict get $before_nets $key] ne [$net getName]} {
+      dict set connections $key [$net getName]
+    }
+  }
+}
+dict for {key net} $connections {
+  lappend commands [list eco_connect {*}$key $net]
+}
+dict for {name master} $before_masters {
+  if {![dict exists $after_names $name]} {
+    lappend commands [list eco_remove_cell $name]
+  }
+}
+dict for {name -} $before_netnames {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend commands [list eco_remove_net $name]
+  }
+}
+foreach inst [concat $added $movers] {
+  if {[$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    lappend commands [list eco_place [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient]]
+  }
+}
+
+set written [dict create]
+set stream [open $::env(ECO_REPAIRS) w]
+foreach command $commands {
+  if {![dict exists $written $command]} {
+    dict set written $command 1
+    puts $stream $command
+  }
+}
+close $stream
+utl::info FLW 994 "[dict size $written] repair commands written to $::env(ECO_REPAIRS)"

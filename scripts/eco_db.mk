@@ -1,0 +1,91 @@
+ECO_DB ?= build/eco
+ECO_BASE ?= $(RESULTS)
+ECO_NETLIST ?= eco/db/test/lock_standin.v
+ECO_BINDINGS ?= eco/db/test/lock_standin.bind
+ECO_PREFIX ?= eco_
+ECO_THREADS ?= 4
+
+ECO_RESULTS := $(ECO_DB)/flow/results/asap7/dem/eco
+ECO_REPORTS := $(ECO_DB)/flow/reports/asap7/dem/eco
+ECO_SCRIPTS := eco/db
+ECO_EDITS := $(ECO_DB)/edits.tcl
+ECO_REPAIRS := $(ECO_DB)/repairs.tcl
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(ECO_DB))/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	ECO_SCRIPTS=$(CURDIR)/$(ECO_SCRIPTS) ECO_PREFIX=$(ECO_PREFIX) ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	ECO_REPAIRS=$(abspath $(ECO_REPAIRS))
+eco_run = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: eco-db eco-db-report eco-scan-shift FORCE
+
+# a stage runs again when the content of its own inputs changed (the stamp), or when the stage
+# before it wrote a new database
+define eco_stamp
+$(ECO_DB)/stamps/$(1): FORCE
+	@mkdir -p $(ECO_DB)/stamps
+	@hash=$$$$(cat $(2) | sha256sum | cut -c1-16); \
+	test "$$$$(cat $$@ 2>/dev/null)" = "$$$$hash" || echo $$$$hash > $$@
+endef
+
+ECO_COMMON := $(ECO_SCRIPTS)/edits.tcl flow/config.mk scripts/eco_db.mk
+$(eval $(call eco_stamp,base,$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_BASE)/6_final.def $(ECO_BASE)/6_final.spef))
+$(eval $(call eco_stamp,edits,$(ECO_NETLIST) $(ECO_BINDINGS) $(ECO_SCRIPTS)/make_edits.tcl))
+$(eval $(call eco_stamp,edit,$(ECO_COMMON) $(ECO_SCRIPTS)/edit.tcl $(ECO_SCRIPTS)/scan.tcl))
+$(eval $(call eco_stamp,place,$(ECO_COMMON) $(ECO_SCRIPTS)/place.tcl $(ECO_SCRIPTS)/placing.tcl))
+$(eval $(call eco_stamp,repairs,$(ECO_COMMON) $(ECO_SCRIPTS)/repair_choose.tcl $(ECO_SCRIPTS)/placing.tcl flow/scripts/hold_buffers.tcl))
+$(eval $(call eco_stamp,repair,$(ECO_COMMON) $(ECO_SCRIPTS)/repair_apply.tcl))
+$(eval $(call eco_stamp,route,$(ECO_COMMON) $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/placing.tcl))
+$(eval $(call eco_stamp,fill,$(ECO_COMMON) $(ECO_SCRIPTS)/fill.tcl))
+$(eval $(call eco_stamp,final,flow/config.mk $(wildcard flow/scripts/*.tcl)))
+
+# the 1.0 database as the start; the final report's SLVT swaps are already in it, so the ECO's
+# final report is given an empty swap list
+$(ECO_RESULTS)/eco_0_base.odb: $(ECO_DB)/stamps/base
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_0_base.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_0_base.sdc
+	cp $(ECO_BASE)/6_final.def $(ECO_RESULTS)/eco_0_base.def
+	cp $(ECO_BASE)/6_final.spef $(ECO_RESULTS)/eco_0_base.spef
+
+$(ECO_EDITS): $(ECO_DB)/stamps/edits $(ECO_RESULTS)/eco_0_base.odb
+	$(ECO_ORFS) ECO_BASE_ODB=$(abspath $(ECO_RESULTS))/eco_0_base.odb ECO_NETLIST=$(CURDIR)/$(ECO_NETLIST) \
+	  ECO_BINDINGS=$(CURDIR)/$(ECO_BINDINGS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/make_edits.tcl RUN_LOG_NAME_STEM=eco_edits
+
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_DB)/stamps/edit $(ECO_EDITS) $(ECO_RESULTS)/eco_0_base.odb
+	$(call eco_run,edit,eco_1_edit)
+
+$(ECO_RESULTS)/eco_2_place.odb: $(ECO_DB)/stamps/place $(ECO_RESULTS)/eco_1_edit.odb
+	$(call eco_run,place,eco_2_place)
+
+$(ECO_REPAIRS): $(ECO_DB)/stamps/repairs $(ECO_RESULTS)/eco_2_place.odb
+	$(call eco_run,repair_choose,eco_3_repair_choose)
+
+$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_DB)/stamps/repair $(ECO_REPAIRS) $(ECO_RESULTS)/eco_2_place.odb
+	$(call eco_run,repair_apply,eco_3_repair)
+
+$(ECO_RESULTS)/eco_4_route.odb: $(ECO_DB)/stamps/route $(ECO_RESULTS)/eco_3_repair.odb
+	$(call eco_run,route,eco_4_route)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_route.odb
+	$(call eco_run,fill,eco_5_fill)
+	cp $(ECO_RESULTS)/eco_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_0_base.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_DB)/stamps/final $(ECO_RESULTS)/6_1_fill.odb
+	: > $(ECO_RESULTS)/6_slvt_swaps.txt
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+
+eco-db: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco-db-report
+
+# figures of the change against the 1.0 database
+eco-db-report:
+	for stage in base eco; do $(call eco_run,timing,eco_timing_$$stage) ECO_TIMING_STAGE=$$stage || exit 1; done
+	python3 $(ECO_SCRIPTS)/compare.py $(ECO_RESULTS)/eco_0_base.def $(ECO_RESULTS)/6_final.def $(ECO_PREFIX) \
+	  $(ECO_REPORTS)/eco_route.txt $(ECO_REPORTS)/eco_timing_base.txt $(ECO_REPORTS)/eco_timing_eco.txt > $(ECO_DB)/eco_report.txt
+	@cat $(ECO_DB)/eco_report.txt
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift OWN=$(ECO_DB)/own OWN_ODB=$(ECO_RESULTS)/6_final.odb
