@@ -7,6 +7,72 @@ proc eco_box {inst} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# the parts of the given row spans that no mover covers take fill cells, widest first
+proc eco_fill_spans {spans movers} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach name $::env(FILL_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL"} {
+      lappend masters [list $master [$master getWidth]]
+    }
+  }
+  set masters [lsort -integer -decreasing -index 1 $masters]
+  set added 0
+  foreach span $spans {
+    lassign $span box orient
+    lassign $box x0 y0 x1 y1
+    set free [list [list $x0 $x1]]
+    foreach mover $movers {
+      lassign $mover mx0 my0 mx1 my1
+      if {$my0 >= $y1 || $my1 <= $y0} {
+        continue
+      }
+      set next {}
+      foreach interval $free {
+        lassign $interval a b
+        if {$mx1 <= $a || $mx0 >= $b} {
+          lappend next $interval
+          continue
+        }
+        if {$mx0 > $a} {
+          lappend next [list $a $mx0]
+        }
+        if {$mx1 < $b} {
+          lappend next [list $mx1 $b]
+        }
+      }
+      set free $next
+    }
+    foreach interval $free {
+      lassign $interval x end
+      while {$x < $end} {
+        set chosen ""
+        foreach entry $masters {
+          if {[lindex $entry 1] <= $end - $x} {
+            set chosen [lindex $entry 0]
+            break
+          }
+        }
+        if {$chosen eq ""} {
+          utl::error FLW 979 "no fill cell fits [ord::dbu_to_microns [expr {$end - $x}]] um at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y0])"
+        }
+        while {[$block findInst $::env(ECO_PREFIX)fill_$::eco_fill_index] ne "NULL"} {
+          incr ::eco_fill_index
+        }
+        set inst [odb::dbInst_create $block $chosen $::env(ECO_PREFIX)fill_$::eco_fill_index]
+        $inst setOrient $orient
+        $inst setLocation $x $y0
+        $inst setPlacementStatus PLACED
+        incr x [$chosen getWidth]
+        incr added
+      }
+    }
+  }
+  return $added
+}
+set ::eco_fill_index 0
+
 proc eco_overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -108,9 +174,10 @@ proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
     $inst setPlacementStatus $status
   }
 
-  # fill back where it fits, and any fill that a mover now covers goes
+  # fill back where it fits; fill under a mover goes, and the rest of its row span is filled again
   set boxes [lmap inst $movers {eco_box $inst}]
   set restored 0
+  set spans {}
   foreach entry $removed {
     lassign $entry name master_name x y orient status box
     set covered 0
@@ -121,6 +188,7 @@ proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
       }
     }
     if {$covered} {
+      lappend spans [list $box $orient]
       continue
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -129,21 +197,19 @@ proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
     $inst setPlacementStatus $status
     incr restored
   }
-  set covered_fill 0
   foreach inst [$block getInsts] {
     if {[eco_is_fill $inst] && ![dict exists $mover_names [$inst getName]]} {
       set box [eco_box $inst]
       foreach mover $boxes {
         if {[eco_overlaps $box $mover]} {
+          lappend spans [list $box [$inst getOrient]]
           odb::dbInst_destroy $inst
-          incr covered_fill
           break
         }
       }
     }
   }
-  filler_placement -prefix $::env(ECO_PREFIX)fill_ $::env(FILL_CELLS)
-
+  set added [eco_fill_spans $spans $boxes]
   # nothing but the movers may have moved
   set moved 0
   dict for {name location} $locations {
@@ -158,7 +224,7 @@ proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
     set displacement [expr {max($displacement, [ord::dbu_to_microns [expr {abs($final_x - $x) + abs($final_y - $y)}]])}]
   }
   utl::info FLW 976 "[llength $movers] cells placed, at most [format %.2f $displacement] um from their seeds;\
- [expr {[llength $removed] - $restored + $covered_fill}] fill cells removed, $restored put back; $moved other cells moved"
+ [expr {[llength $spans]}] fill cells removed, $added added; $moved other cells moved"
   if {$moved} {
     utl::error FLW 977 "$moved cells that were not to move have moved"
   }
