@@ -72,7 +72,7 @@ figures "before repair"
 set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
-  if {![string match $prefix* [$inst getName]]} {
+  if {![string match $prefix* [$inst getName]] && ![eco_is_fill $inst]} {
     $inst setDoNotTouch 1
   }
 }
@@ -96,6 +96,9 @@ foreach net [$block getNets] {
 
 repair_timing_helper -setup
 repair_timing_helper -hold
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 
 # new cells take the prefix, hold buffers by the cause of their loads as in the flow
 set counts [dict create]
@@ -181,7 +184,7 @@ foreach inst $added {
   }
 }
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
+  if {[$net isSpecial] || ([dict exists $before_netnames [$net getName]] && ![dict exists $touched_set [$net getName]])} {
     continue
   }
   foreach iterm [$net getITerms] {
