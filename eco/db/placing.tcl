@@ -71,7 +71,6 @@ proc eco_fill_spans {spans movers} {
   }
   return $added
 }
-set ::eco_fill_index 0
 
 proc eco_overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -125,6 +124,15 @@ proc eco_seed {movers} {
 # does not cover goes back under its own name, the remaining gaps taking new fill
 proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
   set block [ord::get_db_block]
+
+  # new fill never takes the name of fill removed earlier, so that a later session can replay
+  # the changes by name
+  set ::eco_fill_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^$::env(ECO_PREFIX)fill_(\\d+)\$" [$inst getName] -> index]} {
+      set ::eco_fill_index [expr {max($::eco_fill_index, $index + 1)}]
+    }
+  }
   set unplaced [lmap inst $movers {expr {[$inst isPlaced] ? [continue] : $inst}}]
   eco_seed $unplaced
   set seeds [dict create]

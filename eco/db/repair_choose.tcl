@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold 24 $macro_clock_pins
 
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -51,7 +52,7 @@ proc through_pins {names} {
 
 proc touched_slack {corner side} {
   set paths [find_timing_paths -through [through_pins [eco_marked_nets]] -corner $corner -path_delay $side \
-    -group_path_count 1 -endpoint_path_count 1]
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     return 1e30
   }
@@ -70,8 +71,10 @@ figures "before repair"
 
 # only the new cells and the changed nets may be repaired
 set before_masters [dict create]
+set before_places [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  dict set before_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   if {![string match $prefix* [$inst getName]] && ![eco_is_fill $inst]} {
     $inst setDoNotTouch 1
   }
@@ -207,8 +210,10 @@ dict for {name -} $before_netnames {
     lappend commands [list eco_remove_net $name]
   }
 }
-foreach inst [concat $added $movers] {
-  if {[$inst isPlaced]} {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isPlaced] && (![dict exists $before_places $name] ||
+      [dict get $before_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]])} {
     lassign [$inst getLocation] x y
     lappend commands [list eco_place [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient]]
   }
