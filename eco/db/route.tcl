@@ -36,19 +36,44 @@ set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 puts $stream [join $touched \n]
 close $stream
 
-# the incremental global route learns of a change from the pins, so one pin of each changed net is
-# connected again once it has started
-global_route -start_incremental
+# In a fresh session global_route -start_incremental holds no routes, and -end_incremental then
+# gave no guide to a changed net. The whole design is routed globally instead, and every net that
+# keeps its wires gets its 1.0 guides back, so that the detailed router sees exactly what it saw
+# in 1.0 everywhere but on the changed nets.
+set touched_set [dict create]
 foreach name $touched {
-  set net [$block findNet $name]
-  destroy_wire $net
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  dict set touched_set $name 1
+}
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_set [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides]} {
+    lappend kept $net $guides
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+foreach name $touched {
+  destroy_wire [$block findNet $name]
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+foreach {net guides} $kept {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $guides {
+    lassign $entry layer via_layer box congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+utl::info FLW 999 "[expr {[llength $kept] / 2}] nets keep their 1.0 guides"
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
