@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_4_route.odb eco_0_base.sdc
 
-# gaps left by any cell that routing added take fill too
-filler_placement -prefix $::env(ECO_PREFIX)fill_ $::env(FILL_CELLS)
+# the fill was mended where each cell was placed; filler_placement is not run, since it places
+# fill over the fill that is there
 check_placement -verbose
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
