@@ -82,8 +82,15 @@ proc eco_disconnect {inst_name pin} {
   $iterm disconnect
 }
 
+# the row spans of removed cells, for fill
+set ::eco_removed_spans {}
+
 proc eco_remove_cell {name} {
   set inst [eco_find_inst $name]
+  if {[$inst isPlaced] && ![[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    lappend ::eco_removed_spans [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$inst getOrient]]
+  }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       eco_mark [$iterm getNet]

@@ -10,6 +10,15 @@ proc eco_box {inst} {
 # the parts of the given row spans that no mover covers take fill cells, widest first
 proc eco_fill_spans {spans movers} {
   set block [ord::get_db_block]
+
+  # new fill never takes the name of fill removed earlier, so that a later session can replay
+  # the changes by name
+  set ::eco_fill_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^$::env(ECO_PREFIX)fill_(\\d+)\$" [$inst getName] -> index]} {
+      set ::eco_fill_index [expr {max($::eco_fill_index, $index + 1)}]
+    }
+  }
   set masters {}
   foreach name $::env(FILL_CELLS) {
     set master [[ord::get_db] findMaster $name]
@@ -125,14 +134,6 @@ proc eco_seed {movers} {
 proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
   set block [ord::get_db_block]
 
-  # new fill never takes the name of fill removed earlier, so that a later session can replay
-  # the changes by name
-  set ::eco_fill_index 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^$::env(ECO_PREFIX)fill_(\\d+)\$" [$inst getName] -> index]} {
-      set ::eco_fill_index [expr {max($::eco_fill_index, $index + 1)}]
-    }
-  }
   set unplaced [lmap inst $movers {expr {[$inst isPlaced] ? [continue] : $inst}}]
   eco_seed $unplaced
   set seeds [dict create]
