@@ -126,8 +126,11 @@ include scripts/handoff.mk
 
 -include scripts/checks.mk
 
-# the release 1.1 copy: patched sources, their checks, synthesis and timing excerpts
+# release 1.1: the patched copy and its checks, the change as new logic, and the ECO stage on the
+# 1.0 database
 -include eco/copy.mk
+-include eco/delta.mk
+-include scripts/eco_db.mk
 
 clean:
 	rm -rf $(BUILD)
