@@ -314,3 +314,98 @@ These cases were found by reading the specification. Nothing was run.
        ``model/check_byte_order.py``, which unpacks the workload's bytes by
        this rule and finds the transmitted symbols after lock on every
        channel (it fails with the other order)
+
+Review of the lock detector change
+==================================
+
+Release 1.1 changes the lock detector after release 1.0 was signed off, and
+the change is made as an ECO on the 1.0 routed database. The plan for it was
+reviewed against the requirements, the lock detector, loop filters, error
+figures and context layout of the datapath description, and the sign-off
+command's support for an ECO. Five faults were found and the plan was changed
+for each. The last column names the check, run or bench case that now covers
+the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 12 dB, exact start, retry on. The 1.0 lock count climbs only above a
+       pass rate of 4/7, so 1.0 locked at 276 and 966 symbols or never, and
+       at 15 dB its 95th percentile of acquisition (968) lay past N = 768. A
+       tracking flag set only at first lock would leave the 1.0 timer running
+       and flip correct starts to the other parity before they lock, while a
+       figure measured after first lock still passed.
+     - Serious
+     - First lock before N is a target for 40 starts at 13 and 15 dB and a
+       goal at 12 dB, counted from symbol 0 with the retry on. The first-lock
+       test changed: the flag follows a track count on a wider test, whose
+       break-even of 5/8 lies between a correct channel's pass rate at 12 dB
+       (0.729) and a wrong one's (0.520 at most).
+     - ``model/check_lock.py`` over 40 exact and 40 random starts at 12, 13
+       and 15 dB; bench runs of a first lock at low SNR
+   * - E2
+     - The lock_loss case: a locked channel fades for 160 symbols and returns
+       one symbol late on the wrong parity. A tracking flag slow enough to
+       hold through 12 dB keeps the timing loop running on wrong decisions,
+       the timing drifts out of the acquisition window before the retry, which
+       never steps the timing, and the channel retries every 768 symbols
+       without relocking, with LOCKED still set.
+     - Serious
+     - A 29-bit timing shadow keeps the timing phase of the last time the lock
+       count fell, and a retry writes it as the timing phase. The retry timer
+       runs while the track count is below 96, so a slip brings a retry about
+       800 symbols later.
+     - Slip rows of ``model/check_lock.py`` (with and without the fade, at 12,
+       15 and 30 dB, 40 trials); bench run lock_loss unchanged; bench run of a
+       slip without a fade
+   * - E3
+     - Finding the change by synthesizing the patched RTL and comparing
+       netlists. With synthesis by module, ABC maps dem_error_detectors and
+       dem_context_pipeline again and renames every unnamed cell, about 10,500
+       cells or 14% of the block, and nothing matches the routed netlist with
+       its scan cells, buffers and swaps.
+     - Serious
+     - The change is a small module of new logic (``eco/delta``) whose ports
+       are bound to registers, macro pins and module-port loads of the 1.0
+       database. The ECO stage adds its cells under new names, moves the bound
+       pins and keeps every other name; ``equiv`` proves the result against
+       the synthesis of the patched RTL, and the goals are counted from the
+       edit list.
+     - Sign-off of the ECO (equiv, frozen, slack)
+   * - E4
+     - The sign-off configuration of the ECO as first planned: its [frozen]
+       table kept the clock tree, whose sinks change with every new register,
+       and the placement, which counts removed fill, and no kept layer held
+       the M8 and M9 straps that the abstract must keep.
+     - Serious
+     - New registers and removed fill are listed in the table's exceptions
+       with a reason, and M8 and M9 with their vias are kept layers. The ECO's
+       configuration includes the same locked limits; its goals on cells
+       added, removed and moved and nets rerouted are its own.
+     - Sign-off of the ECO (frozen, lock)
+   * - E5
+     - Every statistic of the target table as a bench run on the RTL would add
+       about 480,000 bus lines to the 235,400 of release 1.0, run again in gate
+       simulation and under 50 mutants, and bring CI near an hour.
+     - Moderate
+     - The statistics are measured in the bit-accurate model, whose check
+       fails on a miss that it does not list; the RTL is held to the model bit
+       for bit on short bench runs that drive every new transition.
+     - ``model/check_lock.py`` (in CI with fewer trials); the short bench runs
+
+Smaller points taken in: the reference error rate of each row is the same
+bit-accurate model with exact timing and carrier on the same seeds; each time
+target is stated in symbols with its SNR and number of trials; both timing
+gates (the proportional path's count of 16 and the integrator's lock flag)
+follow the new state; the new state lives only in spare context bits written
+in cycles 26 and 27; and macro 6's data pins [45:32], tied off in release 1.0,
+become timed macro inputs with the flow's 24 ps of hold uncertainty at the
+macro clock pins.
+
