@@ -82,7 +82,7 @@ ci:
 	cd model && python3 tables.py --check && python3 check_model.py && python3 check_byte_order.py
 	python3 model/make_cases.py && git diff --exit-code --stat tests/cases
 	signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
-	$(MAKE) --no-print-directory eco-copy
+	CHECK_LOCK_TRIALS=4 CHECK_LOCK_JOBS=6 $(MAKE) --no-print-directory eco-copy
 	$(MAKE) --no-print-directory eco-bench ECO_BENCH_OUT=build/signoff-eco-ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)
@@ -102,12 +102,14 @@ final: synthesized
 	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(REPORTS)/6_final_layout.tsv -rd png=$(REPORTS)/6_final.png
 
 SIGNOFF_OUT ?= build/signoff/dem
+SIGNOFF_ECO_OUT ?= build/signoff/dem_eco
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-# a clean rebuild of the level to GDS, then the whole sign-off and the project's own checks
+# a clean rebuild of release 1.0 to GDS with its sign-off, own checks and hand-off views; then
+# release 1.1, the lock detector ECO on that database, with its own sign-off, own checks and views
 signoff:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects build/eco
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
@@ -118,7 +120,21 @@ signoff:
 	status=$$?; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
 	else echo "own-checks: scripts/checks.mk is missing"; status=1; fi; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# release 1.1 on the release 1.0 database that the targets above built
+signoff-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-copy && \
+	$(MAKE) --no-print-directory eco-synth && \
+	$(MAKE) --no-print-directory eco-delta && \
+	$(MAKE) --no-print-directory eco-db ECO_NETLIST=build/eco/delta/dem_lock_delta.v ECO_BINDINGS=build/eco/delta/bindings.txt || status=1; \
+	signoff run signoff/dem_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN=build/own_eco OWN_ODB=build/eco/flow/results/asap7/dem/eco/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/eco/flow/results/asap7/dem/eco || status=1; \
+	$(MAKE) --no-print-directory handoff-compare COMPARE_FIRST=build/handoff_1.0 COMPARE_SECOND=build/handoff || status=1; \
 	exit $$status
 
 # hand-off views of the final database, the hold-buffer report and their read-back

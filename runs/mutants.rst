@@ -168,3 +168,183 @@ build with the jitter model the leaked reservations trip the
 ``reservations_bounded`` assertion first. Shorter sweeps (8 and 16 flushes
 over 20 to 25 ns of one group of grants) missed the grants in one build or
 the other, so the sweep covers both groups.
+
+Release 1.1
+-----------
+
+The lock detector of release 1.1 is held to the model by three more runs.
+The twelve runs of design.json are all in use, so the sign-off
+configuration of the ECO lists them as ``extra_bench`` entries of the same
+testbench (``+test=lock_low_snr``, ``+test=lock_hold``,
+``+test=lock_slip``). Such entries count for coverage and mutants, but the
+``bench`` check, gate simulation and a release do not take them. Each run
+compares every byte, out_gap included, and the registers at the end bit for
+bit, and reads LOCKED and RETRIES through the register port where the model
+holds the value for 160 clk_smp cycles either side. The other channels of
+each run lock at 30 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 60 12
+
+   * - Run
+     - clk_smp cycles
+     - What it drives
+     - Time
+   * - lock_low_snr
+     - 16,900
+     - Channel 4 at 12 dB Es/N0 and channel 3 at about 12 dB (gain 0.126 on
+       the 30 dB noise) from a cold start. Their track counts reach 127 at
+       symbols 326 and 138, with no retry. LOCKED reads 0x0029 before
+       channel 4 locks, next to channel 5, which follows it in the slot
+       order, and 0x0039 twice after.
+     - 0.65 s
+   * - lock_hold
+     - 20,100
+     - Channels 2 and 3 lock at 30 dB and then run symbols 300 to 800 at
+       about 12 dB, with a timing integral shift of 12. Channel 2's track
+       count falls to 10 and its timer reaches 75 with LOCKED set, and
+       channel 3 runs 367 symbols locked with a lock count below 16. LOCKED
+       reads 0x000F three times in the stretch, and RETRIES stays 0.
+     - 0.87 s
+   * - lock_slip
+     - 31,300
+     - Channel 2 at 30 dB slips one symbol at symbol 300 and channel 3 at
+       15 dB at symbol 333, without a fade. LOCKED clears at symbols 369 and
+       439, and the retries come at 1096 and 1132 with lock counts of 18 and
+       19, so the shadow differs from the loop's phase (by 7,936 and 12,288
+       x 2\ :sup:`-20` sample). Both relock on the right parity, at 1172 and
+       1249. The first bytes with out_gap after the slips are bytes 259 and
+       273. LOCKED reads 0x000F, 0x0003 and 0x000F, and RETRIES 0 and
+       0x000C.
+     - 1.44 s
+
+The lock_loss run (34,500 cycles, scenario unchanged) took 1.06 s in the
+same build. Times are the testbench binary's wall time on one thread.
+
+``signoff run <configuration> --only coverage,mutants -j 4`` on commit
+24ebf93, with a scratch copy of ``signoff/dem.toml`` that adds the three
+entries (run folder ``build/cm4``, 90 s for coverage and 485 s for the
+mutants), drew the same 50 mutants as release 1.0. Every run passed with no
+mutant on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs
+     - All
+     - Control
+     - Lines, branches
+   * - 24ebf93, 15 runs
+     - 28 of 30
+     - 17 of 20
+     - 99.6%, 98.8%
+   * - 24ebf93, the 12 runs of design.json
+     - 28 of 30
+     - 17 of 20
+     - 99.5%, 98.6%
+
+The survivors are the five of release 1.0: ``timer_held[4]`` (now line
+120), ``go_at`` (line 256), ``book_line`` (line 424), and in the traceback
+the stop bit of engine 7 (line 74) and the phase constant of engine 1
+(line 143). The ECO does not touch the logic of the last four, and their
+verdicts stand. The lines left uncovered are the saturation of the carrier
+frequency and the timing rate in ``dem_loop_filters`` and the default arm of
+the traceback's phase, as before. In the same command on commit 348eb95
+(run folder ``build/cm``, the same mutant figures) the lock_hold run used
+the default LOOP_GAIN, so a locked channel's integral shift always stopped
+at 15, and the arm of ``integral_shift`` that adds 2 to a smaller shift was
+never taken. The run now sets a shift of 12.
+
+Mutant 10, ``timer_held[4]`` inverted, was judged again. It inverts bit 4
+of the held timer in the cycle after the load, when ``evaluate`` is 0. The
+verdict of release 1.0 said that the inverted bit exists only after its
+use, which is not so. The lock fields are taken two cycles after the load,
+after exactly one such cycle, so every symbol writes back
+``(timer ^ 16) + 1`` instead of ``timer + 1``. A trace of the enable_odd
+run shows channel 5 writing 117, 102, 119, 104 against 101, 102, 103, 104.
+From 0 this gives the true count on every even count and a value 16 away on
+every odd one (``((k - 1) ^ 16) + 1``, which is odd). The retry compares the
+timer with 768, which is even, so it comes in the same symbol, and the timer
+is read nowhere else. In release 1.1 the timer is held at 0 by the locked
+flag and the track count as read, which the mutant leaves alone, and it
+still restarts at 0, so the same holds. The mutant changes nothing at the
+ports and no test can catch it.
+
+The draw holds no mutant in the track count, the shadow or the narrowed
+timing loop, so 17 faults in that logic were simulated by hand on a scratch
+copy of the RTL at 24ebf93, each switched by a plusarg in one testbench
+build and run through all 15 runs. They are not part of the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Runs that catch it
+   * - Wide test against four times the error
+     - every run but registers
+   * - Track count falls by 4
+     - every run but registers
+   * - Track count rises by 4
+     - every run but registers
+   * - Timer held at a track count above 96 instead of 96 or more
+     - lock_loss
+   * - Timer held by the new flag instead of the flag read
+     - none
+   * - Flag sets at a track count of 126
+     - workload, offsets, disable, lock_loss, lock_slip
+   * - Shadow does not follow at a lock count of 127
+     - none
+   * - Shadow does not follow while the timing loop is held
+     - enable_odd, lock_loss, lock_slip
+   * - Retry keeps the loop's timing instead of the shadow
+     - lock_slip
+   * - Shadow runs on without the rate
+     - lock_slip
+   * - Shadow's low half taken one bit off
+     - lock_slip
+   * - Track count and shadow read from macro 6 at a start
+     - disable, reset_smp, reset_core
+   * - Quarter of the timing error rounded with 1 instead of 2
+     - every run but registers
+   * - Integral shift not raised while locked
+     - every run but registers
+   * - Raised integral shift adds 1 instead of 2
+     - lock_hold
+   * - Proportional path not kept by the flag below a lock count of 16
+     - lock_loss, lock_low_snr, lock_hold, lock_slip
+   * - LOCKED bit 4 loaded in every slot but its own
+     - lock_low_snr
+
+Two faults survive, and no short test can catch either. Holding the timer
+by the new flag differs only in the symbol in which the flag sets, where the
+timer reads 0 instead of its count plus one, and the next symbol holds it
+at 0 anyway. It shows only if the timer reached 768 in exactly that symbol.
+The shadow's follow at a lock count of 127 decides the restored timing only
+if no symbol with the timing loop held comes between the last lock count of
+127 and the retry. After a slip, a fade or a long stretch below 12 dB the
+lock count falls below 16 with the flag clear long before the timer reaches
+768, and the shadow then follows the loop. Every retry in the lock_loss
+and lock_slip runs took a shadow that had last followed a held loop, and so
+did the 127 retries of 127 model slip trials (seeds 922 to 939, slips at
+symbols 300 to 350, 15 and 30 dB, 1,800 symbols) and the 13 retries of 21
+model trials that locked at 30 dB and then ran 1,000 symbols at 10 or 11 dB.
+In the slip trials the held loop came at most 12 symbols before the retry.
+At the lock_loss retry the shadow equals the loop's phase, and at the
+lock_slip retries it is the loop's phase of 1 and 4 symbols earlier, run
+on.
+
+A second draw, ``--only mutants --seed 2`` on 24ebf93 (run folder
+``build/cm5``, 471 s), caught 23 of 30 and 19 of 20, below the bar of 26 for
+all modules. It is not the configured draw. One of its survivors is in the
+new logic: bit 1 of the lock count stuck at 0 where the shadow tests for a
+held loop, so that an unlocked channel with a lock count of 32 to 47 counts
+as held. That shows only if such a count comes after the loop was last held
+and the retry comes before it is held again, which none of the 127 model
+slip trials did.
+Another of its mutants, LOCKED bit 4 loaded in every slot but its own,
+survived the first version of lock_low_snr and led to the change of its
+channels. The other six survivors of that draw are in logic that the ECO
+does not change, and were not examined.

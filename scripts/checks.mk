@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-OWN := build/own
+OWN ?= build/own
 OWN_RESULTS := build/flow/results/asap7/dem/base
 OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_PLACED_ODB ?= $(OWN_RESULTS)/3_place.odb

@@ -79,6 +79,18 @@ from = ["rst_core_n", "rst_smp_n", "rst_out_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken only by the two-flop reset synchronizer of its own domain"
 
+# the lock detector runs of release 1.1, each holding the RTL to the model on new transitions; the
+# twelve runs of the design description are taken
+[[extra_bench]]
+top = "dem_tb"
+files = ["build/eco/copy/tb/dem_tb.sv"]
+inc = ["build/eco/copy/tb"]
+defines = ["DEM_SYNC_JITTER"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lock_low_snr +cases=build/eco/copy/tests/cases/lock_low_snr",
+            "+test=lock_hold +cases=build/eco/copy/tests/cases/lock_hold",
+            "+test=lock_slip +cases=build/eco/copy/tests/cases/lock_slip"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

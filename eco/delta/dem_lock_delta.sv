@@ -137,6 +137,7 @@ module dem_lock_delta (
   logic [13:0] shadow_low;
   logic [14:0] shadow_high;
   logic [29:0] shadow_line;
+  logic        built_held;
   logic        shadow_follows;
   logic [28:0] shadow_held;
   logic [28:0] shadow_next;
@@ -148,8 +149,9 @@ module dem_lock_delta (
   always_ff @(posedge pipeline_clk) begin
     if (phase) begin
       shadow_low <= book_high[21:8];
-      shadow_line <= {lock_count == LOCK_COUNT_MAX, shadow_high, shadow_low};
-      shadow_follows <= shadow_line[29] || lock_line == 4'd0;
+      built_held <= build_first;
+      shadow_line <= {lock_count == LOCK_COUNT_MAX || built_held, shadow_high, shadow_low};
+      shadow_follows <= shadow_line[29];
       shadow_held <= shadow_line[28:0];
     end else begin
       track_count <= book_high[6:0];
