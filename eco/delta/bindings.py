@@ -7,6 +7,7 @@ output takes over, and prints one binding a line for the ECO stage.
 
 import re
 import sys
+from pathlib import Path
 
 DETECTOR = "u_core.u_error_detectors"
 PIPELINE = "u_core.u_context_pipeline"
@@ -17,21 +18,27 @@ MACRO_4 = "u_core/u_context_ram/g_bank\\[4\\].u_macro"
 MACRO_6 = "u_core/u_context_ram/g_bank\\[6\\].u_macro"
 
 
+MASTERS = {}
+
+
 def parse(path):
     """Cells of each module: {instance path: [(cell, {pin: net})]}."""
     modules = {}
     current = None
     cell = None
+    instance = None
     for line in open(path):
         header = re.match(r"module \\?\S+?\$dem\.(\S+)\s*\(", line)
         if header:
-            current = modules.setdefault(header.group(1), [])
+            instance = header.group(1)
+            current = modules.setdefault(instance, [])
             continue
         if current is None:
             continue
         start = re.match(r"\s+(\w+)\s+(\\\S+|\w+)\s+\($", line)
         if start:
             cell = (start.group(2).lstrip("\\"), {})
+            MASTERS.setdefault(instance, {})[cell[0]] = start.group(1)
             current.append(cell)
             continue
         pin = re.match(r"\s+\.(\w+)\((.*)\),?$", line)
@@ -56,27 +63,49 @@ def escape(name):
 
 
 def port_loads(modules, instance, port):
-    """Every cell pin of a module that reads one of its port bits."""
-    loads = []
+    """Every cell pin of a module that reads one of its port bits, through the buffers that synthesis
+    put in, since the flow removes those."""
+    readers = {}
     for cell, pins in modules[instance]:
         for pin, net in pins.items():
-            if net == port and pin not in ("Y", "QN", "CON", "SN"):
+            readers.setdefault(net, []).append((cell, pin))
+    masters = {cell: master for cell, master in MASTERS.get(instance, {}).items()}
+    loads = []
+    pending = [port]
+    while pending:
+        net = pending.pop()
+        for cell, pin in readers.get(net, []):
+            if pin in ("Y", "QN", "CON", "SN"):
+                continue
+            if masters.get(cell, "").startswith("BUF"):
+                pending.append(dict(modules_pins(modules, instance, cell))["Y"])
+            else:
                 loads.append(f"{instance.replace('.', '/')}/{escape(cell)} {pin}")
     if not loads:
         raise SystemExit(f"bindings: nothing in {instance} reads {port}")
     return loads
 
 
-def main(path):
+def modules_pins(modules, instance, cell):
+    for name, pins in modules[instance]:
+        if name == cell:
+            return pins.items()
+    raise SystemExit(f"bindings: no cell {cell} in {instance}")
+
+
+def main(path, bindings, sources_file):
     modules = parse(path)
     lines = []
+    sources = []
 
     def read(port, instance, name, pin="QN"):
         lines.append(f"{port} pin {register(modules, instance, name)} {pin}")
 
-    def drive(port, pins):
+    def drive(port, pins, source=None):
         for entry in pins:
             lines.append(f"{port} drive {entry}")
+            if source:
+                sources.append(f"{entry} {source}")
 
     # detector
     read("detector_clk", DETECTOR, "locked_held", "CLK")
@@ -94,7 +123,7 @@ def main(path):
         read(f"timing_d[{bit}]", DETECTOR, f"timing_upper[{bit}]", "D")
         drive(f"timing_upper_d[{bit}]", [f"{register(modules, DETECTOR, f'timing_upper[{bit}]')} D"])
     read("timing_d[0]", DETECTOR, "phase_error[0]", "D")
-    drive("timing_low", port_loads(modules, LOOP_FILTERS, "timing_error[0]"))
+    drive("timing_low", port_loads(modules, LOOP_FILTERS, "timing_error[0]"), register(modules, DETECTOR, "phase_error[0]"))
     drive("retry_next", [f"{register(modules, DETECTOR, 'retry')} D"])
 
     # context pipeline; build_at bits 16 and 18 are the records' build flags of cycles 21 and 22
@@ -126,15 +155,17 @@ def main(path):
         loads = port_loads(modules, REGISTERS, f"probe_phase[{16 + bit}]")
         first = loads[0].split()
         lines.append(f"probe_phase_old[{bit}] pin {first[0]} {first[1]}")
-        drive(f"probe_phase[{bit}]", loads)
+        drive(f"probe_phase[{bit}]", loads, register(modules, LOOP_FILTERS, f"new_timing_fraction[{4 + bit}]"))
 
     # loop filter inputs
     for bit in range(4):
         lines.append(f"integral_field[{bit}] net cfg_loop_gain\\[{12 + bit}\\]")
-        drive(f"integral_shift[{bit}]", port_loads(modules, LOOP_FILTERS, f"loop_gain[{12 + bit}]"))
-    drive("proportional_on", port_loads(modules, LOOP_FILTERS, "lock_count[4]"))
-    print("\n".join(lines))
+        drive(f"integral_shift[{bit}]", port_loads(modules, LOOP_FILTERS, f"loop_gain[{12 + bit}]"),
+              register(modules, REGISTERS, f"cfg_loop_gain[{12 + bit}]"))
+    drive("proportional_on", port_loads(modules, LOOP_FILTERS, "lock_count[4]"), register(modules, PIPELINE, "lock_line[0]"))
+    Path(bindings).write_text("\n".join(lines) + "\n")
+    Path(sources_file).write_text("\n".join(sources) + "\n")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main(*sys.argv[1:4])
