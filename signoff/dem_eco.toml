@@ -17,14 +17,15 @@ gds = "$eco/6_final.gds"
 
 # The ECO edits the release 1.0 database in place, so the pins, their order, the outline, the
 # clock tree, the placement and the M8 and M9 supply mesh with its vias must be those of 1.0.
-# Excepted: the ECO's own cells (eco_*), whose registers are new clock-tree sinks, and the fill
-# and decap cells that are taken out where a new cell is placed.
+# Excepted are the ECO's own cells (eco_*), whose new registers become clock-tree sinks, and the
+# fill cells (FILLER_*, decaps included) taken out where a new cell is placed. The gates that the
+# edit list replaces join the list by name. Every entry must match a change, or frozen fails.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9", "V7"]
-except = ["eco_*", "FILLER_*", "DECAP*"]
-reason = "eco_* are the cells that the lock detector ECO adds, its new registers among them, which become clock-tree sinks; FILLER_* and DECAP* are the fill and decap cells that the ECO removes to free the sites of its new cells"
+except = ["eco_*", "FILLER_*"]
+reason = "eco_* are the cells that the lock detector ECO adds, its new registers among them, which become clock-tree sinks; FILLER_* are the fill and decap cells that the ECO removes to free the sites of its new cells"
 
 [[mode]]
 name = "func"
@@ -84,8 +85,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches hold the scan bit for half a cycle where a chain changes clock domain"
 
-# bounds from the edit list, which is not written yet: each stands at a placeholder until the
-# list gives its count
+# bounds from the edit list, which is not written yet: each stays at 0 until the list gives its
+# count, so a run on an edited database fails here first
 [[goal]]
 figure = "cells_added"
 max = 0
