@@ -34,10 +34,10 @@ if {[file isfile $mark]} {
     }
   }
   close $channel
-  set rule "named in [file tail $mark]"
+  set rule "named in ``[file tail $mark]``"
 } else {
   set patterns [list "$mark*"]
-  set rule "whose name starts with $mark"
+  set rule "whose name starts with ``$mark``"
 }
 
 proc marked_name {name} {
@@ -101,7 +101,7 @@ proc rows {paths {group ""}} {
   set rows {}
   foreach path $paths {
     lappend rows [list [expr {$group eq "" ? [group_of $path] : $group}] [format %.1f [get_property $path slack]] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      "``[get_full_name [get_property $path startpoint]]``" "``[get_full_name [get_property $path endpoint]]``" \
       [expr {[touches $path] ? "yes" : ""}]]
   }
   return $rows
@@ -136,8 +136,8 @@ set title [format "%s at %s, mode %s" [string totitle $check] $corner $::env(DEM
 puts $channel $title
 puts $channel [string repeat - [string length $title]]
 puts $channel ""
-puts $channel "Worst $count paths of each path group, one an endpoint, from [file tail $odb] with"
-puts $channel "[file tail $spef]. Slack is in ps. Marked paths pass through a cell or net $rule"
+puts $channel "Worst $count paths of each path group, one an endpoint, from ``[file tail $odb]`` with"
+puts $channel "``[file tail $spef]``. Slack is in ps. Marked paths pass through a cell or net $rule"
 puts $channel "([plural [llength $marked_cells] cell] and [plural [llength $marked_nets] net] match)."
 puts $channel ""
 table $channel $worst
