@@ -178,8 +178,11 @@ def main():
     if not first_lef.exists() or not second_lef.exists():
         problems.append("dem.lef is missing from a set")
     elif first_lef.read_bytes() != second_lef.read_bytes():
-        if lef_lines(first_lef) != lef_lines(second_lef):
-            problems.append("dem.lef differs")
+        first_lines, second_lines = lef_lines(first_lef), lef_lines(second_lef)
+        if first_lines != second_lines:
+            line = next((number for number, (a, b) in enumerate(zip(first_lines, second_lines), 1) if a != b),
+                        min(len(first_lines), len(second_lines)) + 1)
+            problems.append(f"dem.lef differs from line {line} on")
         else:
             print("note: the two dem.lef differ only in a date line")
 
