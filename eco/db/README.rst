@@ -71,8 +71,10 @@ Scan, placement and fill
 ------------------------
 
 A new flip-flop joins the shortest chain that has a flip-flop on its own clock
-leaf (the same tree buffer on CLK), right after that flip-flop. The chain then
-needs no new lockup latch and stays within one flip-flop of its balance.
+leaf (the same tree buffer on CLK), right after that flip-flop, so that the
+chain needs no new lockup latch. A leaf usually lies in one chain, because the
+chains are cut by leaf, so new flip-flops of one leaf lengthen that chain. The
+clock bindings choose the leaf, and with it the chain.
 
 A new cell is first put at the centre of the placed cells on its nets, then
 legalized by ``detailed_placement`` with every other cell locked. Fill around

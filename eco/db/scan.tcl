@@ -1,6 +1,5 @@
 # new scan flip-flops (those with SI open) join a chain right after a flip-flop of their own clock
-# leaf, on the shortest chain that has one, so that no lockup latch is needed and the chains stay
-# within one flip-flop of their balance
+# leaf, on the shortest chain that has one, so that no lockup latch is needed
 set block [ord::get_db_block]
 
 # the scan elements that a net feeds, through buffers, inverters, lockup latches and the scan_out
