@@ -40,8 +40,41 @@ def cell(entry):
 
 
 def routing(entry):
+    """Wire length by layer and counts of vias and patches, which do not depend on the order in
+    which a router writes the segments."""
     index = entry.find("+ ROUTED")
-    return entry[index:] if index >= 0 else ""
+    if index < 0:
+        return ()
+    text = entry[index + len("+ ROUTED"):].rstrip(" ;")
+    text = re.split(r"\+ (?!ROUTED)", text)[0]
+    figures = {}
+    for part in text.split(" NEW "):
+        tokens = part.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        points = []
+        position = 1
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "(":
+                end = tokens.index(")", position)
+                values = tokens[position + 1:end]
+                if "RECT" in tokens[position - 1:position]:
+                    figures[("rect", layer, tuple(values))] = figures.get(("rect", layer, tuple(values)), 0) + 1
+                else:
+                    x, y = values[0], values[1]
+                    previous = points[-1] if points else (x, y)
+                    points.append((previous[0] if x == "*" else x, previous[1] if y == "*" else y))
+                position = end + 1
+                continue
+            if token not in ("RECT", "TAPER", "TAPERRULE", "MASK", "VIRTUAL") and not token.isdigit():
+                figures[("via", token)] = figures.get(("via", token), 0) + 1
+            position += 1
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            length = abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+            figures[("wire", layer)] = figures.get(("wire", layer), 0) + length
+    return tuple(sorted(figures.items()))
 
 
 def is_fill(master):

@@ -5,12 +5,13 @@ source $::env(ECO_SCRIPTS)/edits.tcl
 source $::env(ECO_SCRIPTS)/placing.tcl
 set block [ord::get_db_block]
 
+# total wire length, which does not depend on the order in which the router encodes the wire
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return ""
   }
-  return [list [$wire getLength] [$wire length]]
+  return [$wire getLength]
 }
 
 proc signatures {} {
