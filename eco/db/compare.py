@@ -105,9 +105,15 @@ def main():
             moved += 1
         if base_master != master:
             resized += 1
+    removed_logic = []
     for name, entry in base_cells.items():
         if name not in eco_cells:
-            removed["fill" if is_fill(cell(entry)[0]) else "logic"] += 1
+            kind = "fill" if is_fill(cell(entry)[0]) else "logic"
+            removed[kind] += 1
+            if kind == "logic":
+                removed_logic.append(name)
+    registers = sorted(name for name, entry in eco_cells.items()
+                       if name not in base_cells and cell(entry)[0].startswith("SDF"))
 
     rerouted = 0
     new_nets = 0
@@ -144,6 +150,10 @@ def main():
     width = max(len(label) for label, _ in rows)
     for label, value in rows:
         print(f"{label:<{width}}  {value}")
+    for name in registers:
+        print(f"new register: {name}")
+    for name in removed_logic:
+        print(f"removed cell: {name}")
     for name in unprefixed[:10]:
         print(f"without the prefix: {name}")
 
