@@ -38,43 +38,26 @@ puts $stream [join $touched \n]
 close $stream
 
 # In a fresh session global_route -start_incremental holds no routes, and -end_incremental then
-# gave no guide to a changed net. The whole design is routed globally instead, and every net that
-# keeps its wires gets its 1.0 guides back, so that the detailed router sees exactly what it saw
-# in 1.0 everywhere but on the changed nets.
+# gave no guide to a changed net, so the whole design is routed globally. The detailed router
+# routes every net that has guides, wires or not: with the 1.0 guides kept on the other nets, its
+# track assignment took every net, as in a full route. Only the changed nets keep guides.
 set touched_set [dict create]
 foreach name $touched {
   dict set touched_set $name 1
+  destroy_wire [$block findNet $name]
 }
-set kept {}
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched_set [$net getName]]} {
     continue
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  if {[llength $guides]} {
-    lappend kept $net $guides
-  }
-}
-foreach name $touched {
-  destroy_wire [$block findNet $name]
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-foreach {net guides} $kept {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  foreach entry $guides {
-    lassign $entry layer via_layer box congested jumper to_term
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $to_term
-  }
+  incr cleared
 }
-utl::info FLW 999 "[expr {[llength $kept] / 2}] nets keep their 1.0 guides"
+utl::info FLW 999 "$cleared unchanged nets keep their wires and lose their guides"
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
