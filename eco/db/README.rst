@@ -97,12 +97,19 @@ patch wires from the database in memory.
 Routing
 -------
 
-``global_route -start_incremental`` and ``-end_incremental`` route the changed
-nets, whose wires are destroyed in between, and ``detailed_route`` routes what
-has no wires. Where the router stops on a pin without an access point
-(DRT-1231), the nets of the cells it names lose their wires too and it runs
-again. The routing stage writes its figures (minutes, nets rerouted) to
-``eco_route.txt`` among the reports.
+The changed nets lose their wires, the design is routed globally, and every
+other net then loses its guides, so that ``detailed_route`` routes only the
+changed nets and takes the other wires as they are. Two things that looked
+simpler failed. In a fresh session ``global_route -start_incremental`` holds
+no routes, so ``-end_incremental`` gave a changed net no guide. With the 1.0
+guides put back on the unchanged nets, the detailed router's track assignment
+took every net (86,000 wires, as in the full route) and its first iteration
+ran at the full route's pace.
+
+Where the router stops on a pin without an access point (DRT-1231), the nets
+of the cells it names lose their wires too and it runs again. The routing
+stage writes its figures (minutes, nets rerouted) to ``eco_route.txt`` among
+the reports.
 
 Final report
 ------------
