@@ -219,8 +219,13 @@ dict for {name iterms} $left {
   }
 }
 set swept [dict create]
+set gone [dict create]
 while {[llength $pending]} {
   set pending [lassign $pending name]
+  # a net that fed several swept cells comes up once for each
+  if {[dict exists $gone $name]} {
+    continue
+  }
   set net [$block findNet $name]
   if {[llength [$net getBTerms]] || $name in [dict values $net_of]} {
     continue
@@ -255,6 +260,7 @@ while {[llength $pending]} {
   }
   if {$driver eq ""} {
     edit eco_remove_net $name
+    dict set gone $name 1
   }
 }
 
