@@ -91,7 +91,8 @@ proc eco_overlaps {a b} {
 # placed neighbour take the centre of those already seeded, over a few rounds
 proc eco_seed {movers} {
   set pending $movers
-  for {set round 0} {$round < 4 && [llength $pending]} {incr round} {
+  # a carry chain of new cells reaches a placed cell only one link a round
+  for {set round 0} {$round < 64 && [llength $pending]} {incr round} {
     set next {}
     foreach inst $pending {
       set x 0
