@@ -114,6 +114,24 @@ proc eco_seed {movers} {
           }
         }
       }
+      # a cell on wide nets alone (an inverter of a select, say) goes next to the drivers of its inputs
+      if {$count == 0 && $round > 0} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[$other isOutputSignal] && [$neighbour isPlaced] && ![eco_is_fill $neighbour]} {
+              set box [$other getBBox]
+              incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+              incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+              incr count
+            }
+          }
+        }
+      }
       if {$count == 0} {
         lappend next $inst
         continue
