@@ -179,14 +179,19 @@ proc eco_legalize {movers {half_width 4.0} {half_height 2.0}} {
     }
     if {[eco_is_fill $inst]} {
       set box [eco_box $inst]
+      set taken 0
       foreach window $windows {
         if {[eco_overlaps $box $window]} {
           lappend removed [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $box]
           odb::dbInst_destroy $inst
+          set taken 1
           break
         }
       }
-      continue
+      # fill outside the windows is locked like any other cell, or detailed placement moves it
+      if {$taken} {
+        continue
+      }
     }
     dict set statuses $name [$inst getPlacementStatus]
     dict set locations $name [$inst getLocation]
