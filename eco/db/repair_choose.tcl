@@ -84,7 +84,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[dict exists $touched_set [$net getName]]} {
+  # a 1.0 net that only gained a load from a new cell stays as it is; the new nets take the buffers
+  if {[dict exists $touched_set [$net getName]] && [string match $prefix* [$net getName]]} {
     foreach iterm [$net getITerms] {
       dict set before_nets [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [$net getName]
     }
@@ -97,6 +98,7 @@ foreach net [$block getNets] {
   dict set before_netnames [$net getName] 1
 }
 
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
 foreach inst [$block getInsts] {
