@@ -75,8 +75,15 @@ set before_places [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
   dict set before_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  if {![string match $prefix* [$inst getName]] && ![eco_is_fill $inst]} {
-    $inst setDoNotTouch 1
+}
+
+# the slew of the new nets first: their loads include 1.0 cells, which a buffer cannot be put
+# before while they are dont_touch
+proc lock_old_cells {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $prefix* [$inst getName]] && ![eco_is_fill $inst]} {
+      $inst setDoNotTouch 1
+    }
   }
 }
 set before_nets [dict create]
@@ -99,8 +106,20 @@ foreach net [$block getNets] {
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing_helper -setup
-repair_timing_helper -hold
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $prefix* $name] && [dict exists $before_masters $name] &&
+      [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+if {[llength $resized]} {
+  utl::error FLW 974 "the slew repair resized [llength $resized] cells of 1.0, first [lindex $resized 0]"
+}
+lock_old_cells $prefix
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
