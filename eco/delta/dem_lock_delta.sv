@@ -41,6 +41,49 @@ module dem_lock_delta (
   output logic [3:0]  integral_shift
 );
 
+  // every input on a net of the 1.0 database passes one buffer, so that the net gains a single load and
+  // the repair may buffer the new logic behind it
+  logic evaluate_n_in;
+  logic valid_n_in;
+  logic [10:0] error_value_n_in;
+  logic [10:0] amplitude_value_n_in;
+  logic locked_held_n_in;
+  logic [9:0] timer_held_n_in;
+  logic [5:0] timing_d_in;
+  logic phase_n_in;
+  logic build_first_n_in;
+  logic build_second_n_in;
+  logic [6:0] lock_count_n_in;
+  logic locked_read_n_in;
+  logic [3:0] lock_line_n_in;
+  logic [28:0] loop_position_n_in;
+  logic [15:0] loop_rate_n_in;
+  logic retry_n_in;
+  logic [7:0] book_write_old_in;
+  logic [28:0] timing_write_old_in;
+  logic [15:0] probe_phase_old_in;
+  logic [3:0] integral_field_in;
+  dem_delta_input #(1) u_evaluate_n (.value(evaluate_n), .buffered(evaluate_n_in));
+  dem_delta_input #(1) u_valid_n (.value(valid_n), .buffered(valid_n_in));
+  dem_delta_input #(11) u_error_value_n (.value(error_value_n), .buffered(error_value_n_in));
+  dem_delta_input #(11) u_amplitude_value_n (.value(amplitude_value_n), .buffered(amplitude_value_n_in));
+  dem_delta_input #(1) u_locked_held_n (.value(locked_held_n), .buffered(locked_held_n_in));
+  dem_delta_input #(10) u_timer_held_n (.value(timer_held_n), .buffered(timer_held_n_in));
+  dem_delta_input #(6) u_timing_d (.value(timing_d), .buffered(timing_d_in));
+  dem_delta_input #(1) u_phase_n (.value(phase_n), .buffered(phase_n_in));
+  dem_delta_input #(1) u_build_first_n (.value(build_first_n), .buffered(build_first_n_in));
+  dem_delta_input #(1) u_build_second_n (.value(build_second_n), .buffered(build_second_n_in));
+  dem_delta_input #(7) u_lock_count_n (.value(lock_count_n), .buffered(lock_count_n_in));
+  dem_delta_input #(1) u_locked_read_n (.value(locked_read_n), .buffered(locked_read_n_in));
+  dem_delta_input #(4) u_lock_line_n (.value(lock_line_n), .buffered(lock_line_n_in));
+  dem_delta_input #(29) u_loop_position_n (.value(loop_position_n), .buffered(loop_position_n_in));
+  dem_delta_input #(16) u_loop_rate_n (.value(loop_rate_n), .buffered(loop_rate_n_in));
+  dem_delta_input #(1) u_retry_n (.value(retry_n), .buffered(retry_n_in));
+  dem_delta_input #(8) u_book_write_old (.value(book_write_old), .buffered(book_write_old_in));
+  dem_delta_input #(29) u_timing_write_old (.value(timing_write_old), .buffered(timing_write_old_in));
+  dem_delta_input #(16) u_probe_phase_old (.value(probe_phase_old), .buffered(probe_phase_old_in));
+  dem_delta_input #(4) u_integral_field (.value(integral_field), .buffered(integral_field_in));
+
   // flip-flops of the 1.0 database drive their QN pins, so those inputs arrive inverted
   logic evaluate;
   logic valid;
@@ -57,21 +100,21 @@ module dem_lock_delta (
   logic [28:0] loop_position;
   logic [15:0] loop_rate;
   logic retry;
-  assign evaluate = ~evaluate_n;
-  assign valid = ~valid_n;
-  assign error_value = ~error_value_n;
-  assign amplitude_value = ~amplitude_value_n;
-  assign locked_held = ~locked_held_n;
-  assign timer_held = ~timer_held_n;
-  assign phase = ~phase_n;
-  assign build_first = ~build_first_n;
-  assign build_second = ~build_second_n;
-  assign lock_count = ~lock_count_n;
-  assign locked_read = ~locked_read_n;
-  assign lock_line = ~lock_line_n;
-  assign loop_position = ~loop_position_n;
-  assign loop_rate = ~loop_rate_n;
-  assign retry = ~retry_n;
+  assign evaluate = ~evaluate_n_in;
+  assign valid = ~valid_n_in;
+  assign error_value = ~error_value_n_in;
+  assign amplitude_value = ~amplitude_value_n_in;
+  assign locked_held = ~locked_held_n_in;
+  assign timer_held = ~timer_held_n_in;
+  assign phase = ~phase_n_in;
+  assign build_first = ~build_first_n_in;
+  assign build_second = ~build_second_n_in;
+  assign lock_count = ~lock_count_n_in;
+  assign locked_read = ~locked_read_n_in;
+  assign lock_line = ~lock_line_n_in;
+  assign loop_position = ~loop_position_n_in;
+  assign loop_rate = ~loop_rate_n_in;
+  assign retry = ~retry_n_in;
 
   localparam logic [6:0] TRACK_COUNT_MAX = 7'd127;
   localparam logic [6:0] TRACK_PASS_STEP = 7'd3;
@@ -125,7 +168,7 @@ module dem_lock_delta (
   // timing error to the loops: the flip-flops' inputs already hold 0 for an invalid symbol
   logic [5:0] timing_used;
 
-  assign timing_used = locked_held ? 6'(($signed({timing_d[5], timing_d}) + 7'sd2) >>> 2) : timing_d;
+  assign timing_used = locked_held ? 6'(($signed({timing_d_in[5], timing_d_in}) + 7'sd2) >>> 2) : timing_d_in;
   assign timing_upper_d = timing_used[5:1];
 
   always_ff @(posedge detector_clk) begin
@@ -164,9 +207,9 @@ module dem_lock_delta (
   assign shadow_next = shadow_follows ? loop_position : shadow_held + NOMINAL_STEP + 29'($signed(loop_rate));
 
   // writes: macro 6 bits [45:24] of both words, macro 4 bits [28:0] of word 0, and the probe
-  assign book_write = phase ? {shadow_high_next, track_count_next} : {shadow_next[13:0], book_write_old[7:0]};
-  assign timing_write = (retry && !phase) ? shadow_next : timing_write_old;
-  assign probe_phase = retry ? shadow_next[19:4] : probe_phase_old;
+  assign book_write = phase ? {shadow_high_next, track_count_next} : {shadow_next[13:0], book_write_old_in[7:0]};
+  assign timing_write = (retry && !phase) ? shadow_next : timing_write_old_in;
+  assign probe_phase = retry ? shadow_next[19:4] : probe_phase_old_in;
 
   // loop filter: proportional path and integral shift of a locked channel
   assign proportional_on = lock_line[0] || lock_line[3];
@@ -174,9 +217,9 @@ module dem_lock_delta (
   always_ff @(posedge pipeline_clk) begin
     if (phase) begin
       if (!locked_read) begin
-        integral_shift <= integral_field;
-      end else if (integral_field < 4'd15 - TRACK_NARROWING) begin
-        integral_shift <= integral_field + TRACK_NARROWING;
+        integral_shift <= integral_field_in;
+      end else if (integral_field_in < 4'd15 - TRACK_NARROWING) begin
+        integral_shift <= integral_field_in + TRACK_NARROWING;
       end else begin
         integral_shift <= 4'd15;
       end

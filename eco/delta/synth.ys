@@ -1,4 +1,4 @@
-read_slang eco/delta/dem_lock_delta.sv
+read_slang eco/delta/kit_cells.sv eco/delta/dem_delta_input.sv eco/delta/dem_lock_delta.sv
 hierarchy -top dem_lock_delta
 synth -top dem_lock_delta -flatten
 dfflibmap -liberty build/eco/delta/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -dont_use *ASYNC* -dont_use DFFHQNx2* -dont_use DFFHQNx3* -dont_use DFFHQx4* -dont_use DFFL* -dont_use SDF* -dont_use ICG* -dont_use DHL* -dont_use DLL*

@@ -1,0 +1,6 @@
+(* blackbox *)
+module BUFx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+endmodule
