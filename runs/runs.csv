@@ -14,3 +14,5 @@ d214e43-a,gds and sign-off,0.000,0.000,-0.004,0,0,9689.9
 dcae1fe-a,gds and sign-off (final database lost its patches),0.000,0.000,0.000,0,18711,9466.1
 dcae1fe-b,final stage again (commit 86f20fc) and sign-off,0.000,0.000,0.000,0,0,9466.1
 f668755-a,gds; sign-off; own checks; hand-off (fresh clone; release 1.0),0.000,0.000,0.000,0,0,9466.1
+c128844-a,gds; sign-off; own checks (fresh clone of release 1.0 inputs on a new machine),0.000,0.000,0.000,0,0,9466.1
+ffdb94b-eco1,ECO trial on c128844-a; edits; placement; repair choice (not routed),,,,,,

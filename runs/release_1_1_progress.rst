@@ -1,0 +1,97 @@
+=========================================
+Release 1.1: lock detector, runs to date
+=========================================
+
+Release 1.1 is not signed off. This record gives the runs that decided the
+lock detector change and the first trial of the ECO stage on a rebuilt 1.0
+database.
+
+Release 1.0 rebuilt (run c128844-a)
+===================================
+
+A fresh clone of commit c128844 (build inputs of release 1.0) ran
+``make signoff`` at 8 threads on this machine, beside the model and ECO
+work, so its stage times are not comparable with run f668755-a. Its sign-off
+repeats release 1.0:
+
+::
+
+   SIGNOFF PASS dem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed
+   figures: ... setup_slack_ns=0.050269 hold_slack_ns=0.009723 ...
+
+The own checks that it ran before this record was written passed with the
+figures of run f668755-a (clock insertion 302.3 ps at SS, skew 51.6, 57.6
+and 65.2 ps, macro hold +41.0, +24.9 and +18.6 ps). Its database is the
+start of the ECO trial below.
+
+Lock detector on the model
+==========================
+
+``model/check_lock.py`` of the patched copy at commit ffdb94b, 40 trials a
+row, 3 processes. The README's table of targets comes from this run. Pass
+rates with exact timing and carrier, two seeds of 3000 symbols:
+
+==========  =============  ===========  ===============  =============
+Es/N0       Correct,       Correct,     Wrong parity,    Wrong parity,
+            narrow test    wide test    narrow test      wide test
+==========  =============  ===========  ===============  =============
+12 dB       0.576          0.729        0.340            0.495
+13 dB       0.620          0.762        0.343            0.504
+15 dB       0.683          0.807        0.359            0.517
+20 dB       0.691          0.832        0.358            0.520
+30 dB       0.639          0.818        0.360            0.518
+==========  =============  ===========  ===============  =============
+
+The mechanism was chosen on these figures and on shorter runs of 12 to 20
+trials. Attempts that did not hold: keeping release 1.0's gates open once
+locked (the timing loop at 13 dB then slips within 1,000 to 3,000 symbols,
+because the timing detector gives almost no restoring force for a phase 0.1
+to 0.2 sample early); running the integrator only while a count is full
+(the rate is never learned at 13 dB); narrowing the loop only after it has
+settled, by a settle flag or a level of the lock count (more retries at 13
+and 15 dB); gating the proportional path by the track count during
+acquisition (no change in the late starts); and a shadow that also followed
+the loop while the timing loop is held, with which every one of 127 slip
+trials restored the drifted phase. The
+remaining misses are listed in the check with their cause.
+
+Bench, coverage and mutants of the patched copy
+===============================================
+
+``signoff run signoff/dem_eco.toml --only lock,design,bench``: lock,
+design and bench pass (18 of 18, 424.95 Msym/s). The three new runs pass bit
+for bit against the model (lock_low_snr 16,900 clk_smp cycles, lock_hold
+20,100, lock_slip 31,300). ``--only coverage,mutants``: lines 99.6%
+(963 of 967), branches 98.8% (421 of 426), mutants 28 of 30 and 17 of 20,
+the same five survivors as release 1.0.
+
+ECO trial on run c128844-a's database
+=====================================
+
+``make eco-db`` with the delta of commit ffdb94b, 8 threads, from
+``6_final.odb``:
+
+::
+
+   [INFO FLW-0980] bindings: 122 moved pins checked, 0 found on a swapped pin
+   [INFO FLW-0992] 1072 cells of dem_lock_delta, 5836 edits written
+   [INFO FLW-0974] 138 new flip-flops stitched, chain lengths 932, 935, 934, 935, 932, 1074, 933, 936
+   [INFO FLW-0976] 1072 cells placed, at most 25.97 um from their seeds; 1383 fill cells removed, 832 added; 0 other cells moved
+   [INFO FLW-0993] before repair slow max: touched -260.9 ps ...; fast min: touched 0.3 ps ...
+   [INFO FLW-0993] after repair slow max: touched 35.7 ps, overall 35.7 ps; fast min: touched 8.8 ps, overall 8.3 ps
+
+The edit list removes 54 cells of 1.0 (the old flag and timer logic, the
+tie cells of macro 6's spare inputs and the placement buffers left without
+loads). The figures after repair are the repair session's own, on
+placement parasitics; the margins it aims at are 50 ps of setup at SS and
+17 ps of hold at FF, so neither is reached yet. Two faults of the stage
+showed: every new register sits on the clock-tree leaf of one 1.0 register
+(two leaves for 138 sinks), and so every one joined the same scan chain,
+which is 140 flip-flops longer than the others. A first trial without the
+input buffers of the delta failed its repair at -937 ps, because the slot
+phase fanned out to about 170 new loads from a 1.0 net that the repair may
+not buffer.
+
+Not run: the routing, fill and final stages of the ECO to completion, the
+ECO's sign-off, its own checks and its hand-off views.

@@ -22,6 +22,16 @@ the two changes listed in `doc/plan.rst`, section RTL freeze.
 
 ![Routed layout, run f668755-a](runs/final_layout.png)
 
+Release 1.1, the lock detector change, is in progress and **not signed off**.
+It is made as an ECO on the release 1.0 routed database: the change to the
+RTL, model, cases, bench and specification is the patch
+`eco/lock_detector.patch`, which `make eco-copy` applies to a copy in
+`build/eco/copy`, and the gate-level change is the module of new logic in
+`eco/delta`, whose ports are bound to registers, macro pins and module-port
+loads of the 1.0 database and which the ECO stage (`eco/db`,
+`scripts/eco_db.mk`) adds under new names. The section Release 1.1 below
+gives what is measured and what is open.
+
 ## Targets and results
 
 Figures come from run f668755-a (sign-off and the own checks, commit f668755)
@@ -51,6 +61,56 @@ unless the row names another run.
 | Mutants caught | 85% of 30, 70% of 20 | 93.3% and 85.0% | f668755-a |
 | Power (workload, TT) | not bounded | 126.3 mW, 94.2 mW of it in the macros | f668755-a |
 
+## Release 1.1
+
+The lock detector of release 1.0 let a correctly deciding channel lose lock
+below about 13 dB Es/N0, which stopped its timing loop, and a correct start
+at 15 dB could be flipped by the retry before it locked. In release 1.1 a
+second, slower track count on a wider phase test decides LOCKED, a locked
+channel keeps its timing loop with a quarter of the timing error and a
+smaller integral gain, the retry timer runs only while the track count is
+low, and a retry takes its timing phase from a timing shadow that keeps the
+phase of the last time the lock count fell (specification, sections Lock
+detector, Timing shadow and Loop filters of the datapath description). The
+new state uses the 36 spare bits of macro 6 that are written in slot cycles
+26 and 27.
+
+The model check `model/check_lock.py` of the patched copy measures every row
+of the targets on stated seeds, release 1.0 beside release 1.1 (40 trials a
+row; run on commit ffdb94b's copy, `runs/release_1_1_progress.rst`):
+
+| Row | Target | 1.0 | 1.1 |
+|---|---|---|---|
+| 13 dB, 40 exact starts | lock before N = 768, no retry, LOCKED >= 95% after first lock, SER <= 1.5 x reference | 10 late, 40 retried | all lock (median 108, 95% 183 symbols), none retried, LOCKED 100%; SER 2.75e-3 against 1.76e-3 (1.56 x): **missed** |
+| 13 dB, 40 random starts | the same | 15 late, 40 retried | 4 late, 7 retried, SER 4.35e-3 against 1.96e-3: **missed** |
+| 15 dB, 40 exact starts | the same | 15 retried, SER 5.1e-4 against 9.8e-5 | none late or retried, LOCKED 100%, SER 1.06e-4 against 9.6e-5: met |
+| 15 dB, 40 random starts | the same | 4 late, 23 retried | 1 late, 3 retried, SER 5.0e-4 against 9.3e-5: **missed** |
+| 12 dB, the same starts | goal | 23 and 33 late | 0 and 6 late, 3 and 19 retried: goal missed |
+| 20 and 30 dB, 40 random starts | no error after first lock, acquisition no slower than 1.0 | median 157, 95% 326 at 20 dB | median 94, 95% 171 at 20 dB and 87, 144 at 30 dB; 38 errors in 3 starts at 20 dB: **missed** |
+| slip while locked, 30 dB, with and without a 160-symbol fade | relock on the right parity within 1.0's 1167 symbols | 4 and 33 of 40 never relock | all relock, largest 733 with the fade, 1508 without: **missed** without the fade |
+| slip, 15 dB | the same | 18 and 36 never relock | all relock, largest 809 and 1025: met |
+| slip, 12 dB | the same | 38 and 40 never relock | 2 and 4 never relock: **missed** |
+| wrong parity at start, 30 and 15 dB | lock on the right parity within 1.0's 1448 symbols | 3 and 16 never lock | all lock at 30 dB (largest 1265); 4 never lock at 15 dB: **missed** at 15 dB |
+| signal removed, noise only | LOCKED clears within N, never sets on noise | clears within 31 and 54 | clears within 78 and 48, never sets: met |
+
+Each miss is listed in the check with its cause, mostly the timing
+detector's lack of restoring force for a timing phase 0.1 to 0.2 sample
+early at low SNR. The exact-timing reference makes 1.8e-3 errors at 13 dB and
+9.6e-5 at 15 dB; release 1.0's "no error in 5,400 symbols at 15 dB" does not
+hold over 40 starts (5.1e-4). On the patched copy every one of the twelve
+bench runs passes, and the three new runs (lock_low_snr, lock_hold,
+lock_slip, in `[[extra_bench]]` of `signoff/dem_eco.toml`) pass bit for bit;
+coverage is 99.6% of lines and 98.8% of branches, and 28 of 30 and 17 of 20
+mutants are caught (`runs/mutants.rst`).
+
+Open: the ECO stage has placed the new logic on a rebuilt 1.0 database and
+stitched its 138 new flip-flops, but the trial run (`runs/release_1_1_progress.rst`)
+put every new register on two clock-tree leaves and one scan chain, and its
+timing repair left setup failing on the paths from the slot phase. The
+stage must give the new registers the nearest leaf of their clock and
+spread them over the chains, then route, before `signoff/dem_eco.toml` can
+run; its goals are placeholders until then, and there is no tag v1.1.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -69,14 +129,20 @@ The test command is
 It checks the reference model (`model/check_model.py`, `model/check_byte_order.py`),
 regenerates the bench's cases and requires them unchanged, runs
 `signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants`,
-takes the flow through global placement with its failure checks, runs
+builds the release 1.1 copy (`make eco-copy`: the patch in `eco/` applied to
+the committed sources, its cases regenerated and required unchanged, and its
+model checks, `model/check_lock.py` with 4 trials a row instead of 40), runs
+`signoff run signoff/dem_eco.toml --only lock,design,bench` on it, takes the
+flow through global placement with its failure checks, runs
 `signoff run --early` on that database and holds it to the floorplan and scan
 targets with `scripts/check_floorplan.tcl`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make signoff` (rebuilds the level from a clean
 checkout, runs the whole sign-off and the project's own checks, and writes
-the hand-off views), `make own-checks`, `make handoff` and `make clean`.
+the hand-off views into `build/handoff_1.0`; then `make signoff-eco` builds
+the release 1.1 copy, applies the ECO, signs off `dem_eco` and writes its
+views), `make own-checks`, `make handoff` and `make clean`.
 `build/` holds every result. A stage is removed and rebuilt when the content
 of its inputs changes, whatever the file dates say. The flow runs at 8
 threads (`NUM_CORES` in the Makefile), so that a rebuild repeats exactly.
@@ -115,6 +181,7 @@ team.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
+| `eco/` | release 1.1: the patch to the RTL, model, cases, bench and specification (`lock_detector.patch`), the copy's targets (`copy.mk`), the change as new logic bound to the 1.0 database (`delta/`) and the ECO stage on the routed database (`db/`) |
 
 ## Project checks
 
