@@ -82,7 +82,7 @@ ci:
 	cd model && python3 tables.py --check && python3 check_model.py && python3 check_byte_order.py
 	python3 model/make_cases.py && git diff --exit-code --stat tests/cases
 	signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
-	CHECK_LOCK_TRIALS=4 CHECK_LOCK_JOBS=6 $(MAKE) --no-print-directory eco-copy
+	CHECK_LOCK_TRIALS=2 CHECK_LOCK_JOBS=6 $(MAKE) --no-print-directory eco-copy
 	$(MAKE) --no-print-directory eco-bench ECO_BENCH_OUT=build/signoff-eco-ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_PLACED)

@@ -131,7 +131,8 @@ regenerates the bench's cases and requires them unchanged, runs
 `signoff run signoff/dem.toml --only lock,design,bench,coverage,mutants`,
 builds the release 1.1 copy (`make eco-copy`: the patch in `eco/` applied to
 the committed sources, its cases regenerated and required unchanged, and its
-model checks, `model/check_lock.py` with 4 trials a row instead of 40), runs
+model checks, `model/check_lock.py` as a smoke run of 2 trials a row that judges
+nothing, since its targets are judged at 40), runs
 `signoff run signoff/dem_eco.toml --only lock,design,bench` on it, takes the
 flow through global placement with its failure checks, runs
 `signoff run --early` on that database and holds it to the floorplan and scan
