@@ -54,7 +54,9 @@ and 15 dB); gating the proportional path by the track count during
 acquisition (no change in the late starts); and a shadow that also followed
 the loop while the timing loop is held, with which every one of 127 slip
 trials restored the drifted phase. The
-remaining misses are listed in the check with their cause.
+remaining misses are listed in the check with their cause. The check was
+seen to fail: this run ended in FAIL because the listed miss of the wrong
+parity at 30 dB no longer occurs, and the list was brought to the run.
 
 Bench, coverage and mutants of the patched copy
 ===============================================
