@@ -95,5 +95,22 @@ input buffers of the delta failed its repair at -937 ps, because the slot
 phase fanned out to about 170 new loads from a 1.0 net that the repair may
 not buffer.
 
-Not run: the routing, fill and final stages of the ECO to completion, the
-ECO's sign-off, its own checks and its hand-off views.
+The routing stage then ran once, with guides on the 1,273 changed nets only
+and every other net keeping its wires (8 threads):
+
+::
+
+   [INFO FLW-0999] 73068 unchanged nets keep their wires and lose their guides
+   [INFO DRT-0199]   Number of violations = 4632.
+   [INFO DRT-0267] cpu time = 02:21:33, elapsed time = 00:18:52, memory = 25828.20 (MB), peak = 27660.75 (MB)
+   [ERROR DRT-1231] Pin u_core/u_context_pipeline/loop_line\[402\]$_DFFE_PP_/SE does not have access point
+   [WARNING FLW-0995] detailed route stopped (DRT-1231); 0 nets of the cells named lose their wires, and it runs again
+
+The first pass left 4,632 violations, and the router stopped in its second
+pass on a pin of a 1.0 cell next to the new logic. The stage's retry freed
+no net, so the second attempt stopped the same way (44.7 minutes in all for
+the stage). Its lookup of the named cell, whose name holds escaped brackets,
+is the first thing to mend.
+
+Not run: the fill and final stages of the ECO, the ECO's sign-off, its own
+checks and its hand-off views.

@@ -108,8 +108,11 @@ stitched its 138 new flip-flops, but the trial run (`runs/release_1_1_progress.r
 put every new register on two clock-tree leaves and one scan chain, and its
 timing repair left setup failing on the paths from the slot phase. The
 stage must give the new registers the nearest leaf of their clock and
-spread them over the chains, then route, before `signoff/dem_eco.toml` can
-run; its goals are placeholders until then, and there is no tag v1.1.
+spread them over the chains. Its routing of the 1,273 changed nets left
+4,632 violations after the first pass (18.9 minutes at 8 threads) and then
+stopped on a pin without an access point (DRT-1231). `signoff/dem_eco.toml`
+cannot run before these are mended; its goals are placeholders until then,
+and there is no tag v1.1.
 
 ## Tools
 
