@@ -31,11 +31,11 @@ endef
 ECO_COMMON := $(ECO_SCRIPTS)/edits.tcl flow/config.mk scripts/eco_db.mk
 $(eval $(call eco_stamp,base,$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_BASE)/6_final.def $(ECO_BASE)/6_final.spef))
 $(eval $(call eco_stamp,edits,$(ECO_NETLIST) $(ECO_BINDINGS) $(ECO_SCRIPTS)/make_edits.tcl))
-$(eval $(call eco_stamp,edit,$(ECO_COMMON) $(ECO_SCRIPTS)/edit.tcl $(ECO_SCRIPTS)/scan.tcl))
-$(eval $(call eco_stamp,place,$(ECO_COMMON) $(ECO_SCRIPTS)/place.tcl $(ECO_SCRIPTS)/placing.tcl))
+$(eval $(call eco_stamp,edit,$(ECO_COMMON) $(ECO_SCRIPTS)/edit.tcl))
+$(eval $(call eco_stamp,place,$(ECO_COMMON) $(ECO_SCRIPTS)/place.tcl $(ECO_SCRIPTS)/placing.tcl $(ECO_SCRIPTS)/scan.tcl))
 $(eval $(call eco_stamp,repairs,$(ECO_COMMON) $(ECO_SCRIPTS)/repair_choose.tcl $(ECO_SCRIPTS)/placing.tcl flow/scripts/hold_buffers.tcl))
 $(eval $(call eco_stamp,repair,$(ECO_COMMON) $(ECO_SCRIPTS)/repair_apply.tcl))
-$(eval $(call eco_stamp,route,$(ECO_COMMON) $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/placing.tcl))
+$(eval $(call eco_stamp,route,$(ECO_COMMON) $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/placing.tcl $(ECO_SCRIPTS)/held_wires.tcl $(ECO_SCRIPTS)/def_patches.py))
 $(eval $(call eco_stamp,fill,$(ECO_COMMON) $(ECO_SCRIPTS)/fill.tcl))
 $(eval $(call eco_stamp,final,flow/config.mk $(wildcard flow/scripts/*.tcl)))
 
@@ -65,6 +65,7 @@ $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_DB)/stamps/repair $(ECO_REPAIRS) $(ECO_RE
 	$(call eco_run,repair_apply,eco_3_repair)
 
 $(ECO_RESULTS)/eco_4_route.odb: $(ECO_DB)/stamps/route $(ECO_RESULTS)/eco_3_repair.odb
+	python3 $(ECO_SCRIPTS)/def_patches.py $(ECO_RESULTS)/eco_0_base.def $(ECO_RESULTS)/eco_0_base.patches
 	$(call eco_run,route,eco_4_route)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_route.odb

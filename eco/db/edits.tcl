@@ -32,9 +32,34 @@ proc eco_find_iterm {inst_name pin} {
   return $iterm
 }
 
-proc eco_mark {net} {
-  if {$net ne "NULL" && [odb::dbBoolProperty_find $net eco_touched] eq "NULL"} {
+# the pins of a net, as a sorted list of INSTANCE/PIN and port names
+proc eco_signature {net} {
+  set pins [lmap iterm [$net getITerms] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A net is marked before its first change, with its pins as they were then; a net made here is
+# marked as new, and a net whose pins moved (a resize to other pin shapes) as forced. Marks are
+# kept in the database, so that later sessions see them.
+proc eco_mark {net {kind pins}} {
+  if {$net eq "NULL"} {
+    return
+  }
+  if {[odb::dbBoolProperty_find $net eco_touched] eq "NULL"} {
     odb::dbBoolProperty_create $net eco_touched 1
+    if {$kind eq "new"} {
+      odb::dbBoolProperty_create $net eco_new 1
+    } else {
+      odb::dbStringProperty_create $net eco_original [eco_signature $net]
+    }
+  }
+  if {$kind eq "forced" && [odb::dbBoolProperty_find $net eco_forced] eq "NULL"} {
+    odb::dbBoolProperty_create $net eco_forced 1
   }
 }
 
@@ -47,6 +72,40 @@ proc eco_marked_nets {} {
     }
   }
   return $names
+}
+
+# the marked nets that differ from the start database: new, forced, or with other pins than
+# before their first change. A net whose pins came back to what they were (a clock leaf that a
+# new register left again, say) keeps its wires.
+proc eco_changed_nets {} {
+  set names {}
+  foreach net [[eco_block] getNets] {
+    if {[odb::dbBoolProperty_find $net eco_touched] eq "NULL"} {
+      continue
+    }
+    set original [odb::dbStringProperty_find $net eco_original]
+    if {[odb::dbBoolProperty_find $net eco_new] ne "NULL" || [odb::dbBoolProperty_find $net eco_forced] ne "NULL" ||
+        $original eq "NULL" || [$original getValue] ne [eco_signature $net]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# the marks go once the changed nets are routed
+proc eco_clear_marks {} {
+  foreach net [[eco_block] getNets] {
+    foreach name {eco_touched eco_new eco_forced} {
+      set property [odb::dbBoolProperty_find $net $name]
+      if {$property ne "NULL"} {
+        odb::dbProperty_destroy $property
+      }
+    }
+    set property [odb::dbStringProperty_find $net eco_original]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+  }
 }
 
 proc eco_add_cell {name master_name} {
@@ -64,16 +123,16 @@ proc eco_add_net {name} {
   if {[[eco_block] findNet $name] ne "NULL"} {
     utl::error FLW 987 "net $name exists"
   }
-  eco_mark [odb::dbNet_create [eco_block] $name]
+  eco_mark [odb::dbNet_create [eco_block] $name] new
 }
 
 proc eco_connect {inst_name pin net_name} {
   set iterm [eco_find_iterm $inst_name $pin]
   set net [eco_find_net $net_name]
   eco_mark [$iterm getNet]
+  eco_mark $net
   $iterm disconnect
   $iterm connect $net
-  eco_mark $net
 }
 
 proc eco_disconnect {inst_name pin} {
@@ -133,7 +192,7 @@ proc eco_resize {inst_name master_name} {
   if {!$same} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-        eco_mark [$iterm getNet]
+        eco_mark [$iterm getNet] forced
       }
     }
   }

@@ -17,5 +17,9 @@ foreach inst $movers {
     }
   }
 }
+
+# the new registers take a clock leaf and a chain place next to a 1.0 register
+source $::env(ECO_SCRIPTS)/scan.tcl
+utl::info FLW 968 "[llength [eco_changed_nets]] nets changed by the edits, the placement and the scan stitch"
 global_connect
 write_db $::env(RESULTS_DIR)/eco_2_place.odb

@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-set touched [eco_marked_nets]
+set touched [eco_changed_nets]
 set touched_set [dict create]
 foreach name $touched {
   dict set touched_set $name 1
@@ -51,7 +51,7 @@ proc through_pins {names} {
 }
 
 proc touched_slack {corner side} {
-  set paths [find_timing_paths -through [through_pins [eco_marked_nets]] -corner $corner -path_delay $side \
+  set paths [find_timing_paths -through [through_pins [eco_changed_nets]] -corner $corner -path_delay $side \
     -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     return 1e30
@@ -68,6 +68,15 @@ proc figures {label} {
   utl::info FLW 993 $line
 }
 figures "before repair"
+
+# the worst paths through the changed nets, for the log
+proc worst_touched {corner side count} {
+  foreach path [find_timing_paths -through [through_pins [eco_changed_nets]] -corner $corner -path_delay $side \
+      -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    utl::info FLW 992 [format "  %s %s %.1f ps at %s" $corner $side [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
 
 # only the new cells and the changed nets may be repaired
 set before_masters [dict create]
@@ -87,17 +96,21 @@ proc lock_old_cells {prefix} {
   }
 }
 set before_nets [dict create]
+set old_changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  # a 1.0 net that only gained a load from a new cell stays as it is; the new nets take the buffers
-  if {[dict exists $touched_set [$net getName]] && [string match $prefix* [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      dict set before_nets [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [$net getName]
-    }
-  } else {
+  foreach iterm [$net getITerms] {
+    dict set before_nets [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [$net getName]
+  }
+  # a 1.0 net that only gained a load from a new cell is not buffered for slew or setup, so that its
+  # 1.0 loads keep their wires; hold repair may put a buffer before a load on it
+  if {![dict exists $touched_set [$net getName]] || ![string match $prefix* [$net getName]]} {
     $net setDoNotTouch 1
+    if {[dict exists $touched_set [$net getName]]} {
+      lappend old_changed $net
+    }
   }
 }
 set before_netnames [dict create]
@@ -105,79 +118,118 @@ foreach net [$block getNets] {
   dict set before_netnames [$net getName] 1
 }
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match $prefix* $name] && [dict exists $before_masters $name] &&
-      [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-}
-if {[llength $resized]} {
-  utl::error FLW 974 "the slew repair resized [llength $resized] cells of 1.0, first [lindex $resized 0]"
-}
-lock_old_cells $prefix
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-
 # new cells take the prefix, hold buffers by the cause of their loads as in the flow
-set counts [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_masters $name]} {
-    continue
-  }
-  if {[regexp {^hold} $name]} {
-    set causes [lmap load [dem_hold_loads $inst] {
-      expr {$load eq "port" ? "port" : [[[$load getInst] getMaster] isBlock] ? "macro" :
-            [[$load getMTerm] getName] eq "SI" ? "scan" : "register"}
-    }]
-    set kind hold_register
-    foreach cause {port scan macro} {
-      if {$cause in $causes} {
-        set kind hold_$cause
-        break
+proc name_new_cells {before_masters before_netnames prefix} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_masters $name] || [string match $prefix* $name]} {
+      continue
+    }
+    if {[regexp {^hold} $name]} {
+      set causes [lmap load [dem_hold_loads $inst] {
+        expr {$load eq "port" ? "port" : [[[$load getInst] getMaster] isBlock] ? "macro" :
+              [[$load getMTerm] getName] eq "SI" ? "scan" : "register"}
+      }]
+      set kind hold_register
+      foreach cause {port scan macro} {
+        if {$cause in $causes} {
+          set kind hold_$cause
+          break
+        }
       }
+    } else {
+      set kind [string tolower [regsub -all {[^A-Za-z]} $name {}]]
     }
-  } else {
-    set kind [string tolower [regsub -all {[^A-Za-z]} $name {}]]
-  }
-  set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-  while {[$block findInst $prefix${kind}_$index] ne "NULL"} {
-    incr index
-  }
-  $inst rename $prefix${kind}_$index
-  dict set counts $kind [expr {$index + 1}]
-}
-set net_index 0
-foreach net [$block getNets] {
-  if {![dict exists $before_netnames [$net getName]] && ![string match $prefix* [$net getName]]} {
-    while {[$block findNet ${prefix}net_$net_index] ne "NULL"} {
-      incr net_index
+    set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    while {[$block findInst $prefix${kind}_$index] ne "NULL"} {
+      incr index
     }
-    $net rename ${prefix}net_$net_index
+    $inst rename $prefix${kind}_$index
+    dict set counts $kind [expr {$index + 1}]
+  }
+  set net_index 0
+  foreach net [$block getNets] {
+    if {![dict exists $before_netnames [$net getName]] && ![string match $prefix* [$net getName]]} {
+      while {[$block findNet ${prefix}net_$net_index] ne "NULL"} {
+        incr net_index
+      }
+      $net rename ${prefix}net_$net_index
+    }
   }
 }
 
-# new and resized cells are placed as the edits were
-set movers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    if {![eco_is_fill $inst]} {
+# Rounds of repair, each legalized as the edits were: legalization moves the repair's cells by up
+# to some microns, which costs setup, so the next round repairs what that lost.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set round_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $prefix* $name] && [dict exists $before_masters $name] &&
+        [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+  }
+  if {[llength $resized]} {
+    utl::error FLW 974 "the slew repair resized [llength $resized] cells of 1.0, first [lindex $resized 0]"
+  }
+  lock_old_cells $prefix
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  # hold buffers go on changed nets only, before any of their loads: the 1.0 cells are freed, as
+  # a load on a dont_touch cell cannot move to a buffer, and any that hold repair resized gets its
+  # 1.0 master back
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net $old_changed {
+    $net setDoNotTouch 0
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  foreach net $old_changed {
+    $net setDoNotTouch 1
+  }
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $prefix* $name] && [dict exists $before_masters $name] &&
+        [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $before_masters $name]]
+      incr reverted
+    }
+  }
+  if {$reverted} {
+    utl::warn FLW 991 "hold repair resized $reverted cells of 1.0; they keep their 1.0 masters"
+  }
+  name_new_cells $before_masters $before_netnames $prefix
+
+  # the cells new or resized in this round are placed as the edits were
+  set movers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {(![dict exists $round_masters $name] || [dict get $round_masters $name] ne [[$inst getMaster] getName]) &&
+        ![eco_is_fill $inst]} {
       lappend movers $inst
     }
   }
-}
-if {[llength $movers]} {
-  eco_legalize $movers
+  if {[llength $movers]} {
+    eco_legalize $movers
+  }
   estimate_parasitics -placement
+  figures "after repair round $round"
+  worst_touched slow max 5
+  worst_touched fast min 5
+  if {![llength $movers] || ([touched_slack slow max] >= $::env(SETUP_SLACK_MARGIN) &&
+      [touched_slack fast min] >= $::env(HOLD_SLACK_MARGIN))} {
+    break
+  }
 }
-figures "after repair"
 
 # the repairs as edit commands
 set commands {}

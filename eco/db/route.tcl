@@ -1,17 +1,18 @@
-# only the changed nets lose their wires; the detailed router then routes what has none
+# only the changed nets lose their wires and are routed again; every other net is held as it is
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_3_repair.odb eco_0_base.sdc
 source $::env(ECO_SCRIPTS)/edits.tcl
 source $::env(ECO_SCRIPTS)/placing.tcl
+source $::env(ECO_SCRIPTS)/held_wires.tcl
 set block [ord::get_db_block]
 
-# total wire length, which does not depend on the order in which the router encodes the wire
+# the size of a net's wire encoding; getLength gives no number in Tcl
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return ""
   }
-  return [$wire getLength]
+  return [list [$wire length] [$wire count]]
 }
 
 proc signatures {} {
@@ -32,7 +33,7 @@ proc destroy_wire {net} {
 }
 
 set before [signatures]
-set touched [eco_marked_nets]
+set touched [eco_changed_nets]
 set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 puts $stream [join $touched \n]
 close $stream
@@ -40,24 +41,22 @@ close $stream
 # In a fresh session global_route -start_incremental holds no routes, and -end_incremental then
 # gave no guide to a changed net, so the whole design is routed globally. The detailed router
 # routes every net that has guides, wires or not: with the 1.0 guides kept on the other nets, its
-# track assignment took every net, as in a full route. Only the changed nets keep guides.
-set touched_set [dict create]
-foreach name $touched {
-  dict set touched_set $name 1
-  destroy_wire [$block findNet $name]
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched_set [$net getName]]} {
-    continue
+# track assignment took every net, as in a full route. Only the nets to route keep guides.
+proc guides_only_on {routed} {
+  set block [ord::get_db_block]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    incr cleared
   }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  incr cleared
+  utl::info FLW 999 "$cleared unchanged nets keep their wires and lose their guides"
 }
-utl::info FLW 999 "$cleared unchanged nets keep their wires and lose their guides"
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -66,46 +65,141 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend arguments -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1 -drc_report_iter_step 5
+# each attempt gets at most 20 iterations; what is left after them is mostly between a routed and a
+# held net, which the next attempt routes as well
+lappend arguments -droute_end_iter 20 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 5
 
-# a pin without an access point (DRT-1231) can stop the router on a net that was not changed: the
-# nets of the cells that the message names lose their wires too, and the route runs again
-set minutes 0.0
-for {set attempt 0} {1} {incr attempt} {
-  set start [clock milliseconds]
-  set failed [catch {detailed_route {*}$arguments} message]
-  set minutes [expr {$minutes + ([clock milliseconds] - $start) / 60000.0}]
-  if {!$failed} {
-    break
+# A pin without an access point (DRT-1231) can stop the router on a net that was not changed, as
+# the kept wires around it leave the pin no way in. The nets of every cell within a micron of that
+# pin's cell lose their wires too, and the route runs again with guides on them.
+proc access_window_nets {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return {}
   }
-  if {$attempt >= 2 || ![string match *1231* $message]} {
-    error $message
-  }
-  set freed 0
-  foreach token [regexp -all -inline {[^\s(),]+} $message] {
-    set token [string trimright $token .:]
-    foreach candidate [list $token [file dirname $token]] {
-      set inst [$block findInst $candidate]
-      if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            destroy_wire [$iterm getNet]
-            incr freed
-          }
+  set margin [ord::microns_to_dbu 1.0]
+  set box [$inst getBBox]
+  set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    if {[eco_overlaps [eco_box $other] $window]} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
         }
       }
     }
   }
-  utl::warn FLW 995 "detailed route stopped ($message); $freed nets of the cells named lose their wires, and it runs again"
-  if {!$freed} {
-    error $message
+  return [dict values $nets]
+}
+
+# the nets named by the violations of the router's last report
+proc violation_nets {report} {
+  set names [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $stream
+  return [dict keys $names]
+}
+
+proc violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# The nets of the set lose their wires and are routed again, globally and then in detail, with
+# every other net held. Where violations are left that involve held nets, those nets are routed
+# too in the next attempt, as are the nets around a pin that has no access point (DRT-1231).
+# Returns the minutes of detailed routing.
+set patches [eco_read_patches $::env(RESULTS_DIR)/eco_0_base.patches]
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+proc route_nets {routed_name} {
+  upvar $routed_name routed
+  global arguments patches report
+  set block [ord::get_db_block]
+  dict for {name -} $routed {
+    destroy_wire [$block findNet $name]
+  }
+  set minutes 0.0
+  for {set attempt 0} {1} {incr attempt} {
+    guides_only_on $routed
+    set held [eco_hold_wires $routed $patches]
+    file delete -force $report
+    set start [clock milliseconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    set minutes [expr {$minutes + ([clock milliseconds] - $start) / 60000.0}]
+    eco_release_wires $held
+    set freed 0
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {$attempt >= 4 || ![llength $pins]} {
+        error $message
+      }
+      foreach {- pin} $pins {
+        foreach net [access_window_nets [string range $pin 0 [expr {[string last / $pin] - 1}]]] {
+          if {![dict exists $routed [$net getName]]} {
+            dict set routed [$net getName] 1
+            destroy_wire $net
+            incr freed
+          }
+        }
+      }
+      utl::warn FLW 995 "detailed route stopped without an access point to [join [lmap {- pin} $pins {set pin}] {, }];\
+ $freed nets around it lose their wires, and it runs again"
+      if {!$freed} {
+        error $message
+      }
+      continue
+    }
+    set violations [violation_count $report]
+    if {!$violations} {
+      return $minutes
+    }
+    foreach name [violation_nets $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
+        dict set routed $name 1
+        destroy_wire $net
+        incr freed
+      }
+    }
+    if {!$freed || $attempt >= 4} {
+      utl::warn FLW 990 "detailed route left $violations violations, none of them on a held net or out of attempts"
+      return $minutes
+    }
+    utl::warn FLW 989 "detailed route left $violations violations; $freed held nets among them are routed again"
   }
 }
 
-# antenna repair, with its diodes placed as the other new cells
+set routed [dict create]
+foreach name $touched {
+  dict set routed $name 1
+}
+set minutes [route_nets routed]
+
+# antenna repair, with its diodes placed as the other new cells and their nets routed again
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   set names [dict create]
@@ -114,47 +208,50 @@ while {[check_antennas] && $antenna_rounds < 3} {
   }
   repair_antennas
   set diodes {}
+  set diode_nets [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $names [$inst getName]]} {
       $inst rename $::env(ECO_PREFIX)antenna_[incr ::diode_count]
       lappend diodes $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set diode_nets [[$iterm getNet] getName] 1
+          dict set routed [[$iterm getNet] getName] 1
+        }
+      }
     }
   }
   if {![llength $diodes]} {
     break
   }
   eco_legalize $diodes
-  set start [clock milliseconds]
-  detailed_route {*}$arguments
-  set minutes [expr {$minutes + ([clock milliseconds] - $start) / 60000.0}]
+  set minutes [expr {$minutes + [route_nets diode_nets]}]
+  set routed [dict merge $routed $diode_nets]
   incr antenna_rounds
 }
 
+set freed [expr {[dict size $routed] - [llength $touched]}]
+set violations [violation_count $report]
 set after [signatures]
 set rerouted 0
 set untouched 0
 dict for {name signature} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
     incr rerouted
-    if {$name ni $touched} {
+    if {![dict exists $routed $name]} {
       incr untouched
     }
   }
 }
-utl::info FLW 996 [format "detailed route %.1f min; %d of %d nets rerouted (%d changed, %d others moved by the router)" \
-  $minutes $rerouted [dict size $after] [llength $touched] $untouched]
+utl::info FLW 996 [format "detailed route %.1f min; %d of %d nets rerouted (%d changed, %d freed around violations, pins without access or diodes, %d others); %d violations left" \
+  $minutes $rerouted [dict size $after] [llength $touched] $freed $untouched $violations]
 set stream [open $::env(REPORTS_DIR)/eco_route.txt w]
-puts $stream [format "detailed_route_minutes %.1f\nnets_rerouted %d\nnets %d\nnets_changed %d\nnets_moved_by_router %d\nantenna_rounds %d" \
-  $minutes $rerouted [dict size $after] [llength $touched] $untouched $antenna_rounds]
+puts $stream [format "detailed_route_minutes %.1f\nnets_rerouted %d\nnets %d\nnets_changed %d\nnets_freed %d\nnets_others_rerouted %d\nantenna_rounds %d\nroute_violations %d" \
+  $minutes $rerouted [dict size $after] [llength $touched] $freed $untouched $antenna_rounds $violations]
 close $stream
 
 if {![design_is_routed]} {
   utl::error FLW 997 "the design has unrouted nets"
 }
-foreach net [$block getNets] {
-  set property [odb::dbBoolProperty_find $net eco_touched]
-  if {$property ne "NULL"} {
-    odb::dbProperty_destroy $property
-  }
-}
+eco_clear_marks
 write_db $::env(RESULTS_DIR)/eco_4_route.odb

@@ -1,6 +1,10 @@
-# new scan flip-flops (those with SI open) join a chain right after a flip-flop of their own clock
-# leaf, on the shortest chain that has one, so that no lockup latch is needed
+# New scan flip-flops (those with SI open), once placed, each take the clock leaf of a 1.0
+# flip-flop near them and join its chain right after it, so that no lockup latch is needed. Of the
+# flip-flops within reach, the one on the shortest chain is taken, so that the new ones spread
+# over the chains that pass there. All take scan enable from one new buffer, so that no 1.0 scan
+# enable net but the one it taps is routed again.
 set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
 
 # the scan elements that a net feeds, through buffers, inverters, lockup latches and the scan_out
 # gates, as {kind object load}: load is the pin on the net itself
@@ -90,89 +94,131 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend lengths $length
 }
 
-proc centre {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  return [list [expr {$x / max(1, [llength $insts])}] [expr {$y / max(1, [llength $insts])}]]
-}
 
-# placed cells within two nets of a new cell, clock and scan nets aside
-proc placed_neighbours {inst} {
-  set found [dict create]
-  set pending [list [list $inst 0]]
-  set seen [dict create [$inst getName] 1]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry current depth
-    foreach iterm [$current getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI} ||
-          [llength [$net getITerms]] > 16} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {[dict exists $seen [$neighbour getName]]} {
-          continue
-        }
-        dict set seen [$neighbour getName] 1
-        if {[$neighbour isPlaced]} {
-          dict set found [$neighbour getName] $neighbour
-        } elseif {$depth < 1} {
-          lappend pending [list $neighbour [expr {$depth + 1}]]
-        }
+# the clock source of a net: the port or the first cell that is not a buffer, with the parity of
+# the inverters on the way, so that a leaf is only exchanged for one of the same gating and edge
+proc clock_root {net} {
+  set parity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName] $parity"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return "cell [$inst getName] $parity"
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
   }
-  return [dict values $found]
+  return ""
 }
 
-set stitched 0
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] ne "NULL"} {
-    continue
+# lexicographic order of integer lists
+proc key_less {a b} {
+  foreach x $a y $b {
+    if {$x != $y} {
+      return [expr {$x < $y}]
+    }
   }
+  return 0
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the 1.0 chain flip-flops by clock root, with their leaves and places
+set anchors [dict create]
+set roots [dict create]
+dict for {name chain} $chain_of {
+  set inst [$block findInst $name]
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $roots [$leaf getName]]} {
+    dict set roots [$leaf getName] [clock_root $leaf]
+  }
+  lassign [centre_of $inst] x y
+  dict lappend anchors [dict get $roots [$leaf getName]] [list $inst $leaf $x $y]
+}
+
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    lappend new_flops $inst
+  }
+}
+set new_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops]
+
+# reach and the number of new sinks a leaf may take
+set reach [ord::microns_to_dbu 20.0]
+set leaf_capacity 6
+set added_to_leaf [dict create]
+set stitched 0
+set scan_enables {}
+foreach inst $new_flops {
   set name [$inst getName]
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL"} {
     utl::error FLW 971 "$name has no clock"
   }
-  lassign [centre [placed_neighbours $inst]] x y
+  set root [clock_root $clock]
+  if {$root eq "" || ![dict exists $anchors $root]} {
+    utl::error FLW 969 "$name: no 1.0 flip-flop shares its clock source '$root'"
+  }
+  lassign [centre_of $inst] x y
 
-  # candidates on the same leaf whose chain successor hangs on QN by scan loads alone
+  # candidates: within reach first, then the shortest chain, then the nearest; each must hand its
+  # scan path on through QN to scan loads alone
   set best ""
-  foreach iterm [$clock getITerms] {
-    set candidate [$iterm getInst]
-    if {![dict exists $chain_of [$candidate getName]]} {
+  foreach entry [dict get $anchors $root] {
+    lassign $entry candidate leaf candidate_x candidate_y
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    set far [expr {$distance > $reach}]
+    if {$best ne "" && $far > [lindex $best_key 0]} {
+      continue
+    }
+    set taken [expr {[dict exists $added_to_leaf [$leaf getName]] ? [dict get $added_to_leaf [$leaf getName]] : 0}]
+    if {$taken >= $leaf_capacity} {
+      continue
+    }
+    set chain [dict get $chain_of [$candidate getName]]
+    set key [list $far [lindex $lengths $chain] $distance]
+    if {$best ne "" && ![key_less $key $best_key]} {
       continue
     }
     set output [[$candidate findITerm QN] getNet]
     set moved [lmap load [$output getITerms] {expr {[$load isInputSignal] && [scan_only $load] ? $load : [continue]}}]
-    set successors [scan_successors $output]
-    if {[llength $successors] != 1 || [llength $moved] != 1} {
+    if {[llength [scan_successors $output]] != 1 || [llength $moved] != 1} {
       continue
     }
-    set chain [dict get $chain_of [$candidate getName]]
-    lassign [$candidate getLocation] candidate_x candidate_y
-    set key [list [lindex $lengths $chain] [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]]
-    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-      set best $candidate
-      set best_key $key
-      set best_moved $moved
-      set best_chain $chain
-    }
+    set best $candidate
+    set best_key $key
+    set best_moved $moved
+    set best_chain $chain
+    set best_leaf $leaf
   }
   if {$best eq ""} {
-    utl::error FLW 972 "no flip-flop on the clock leaf of $name can take it into a chain"
+    utl::error FLW 972 "no flip-flop on a leaf of the clock of $name can take it into a chain"
   }
 
-  # the new flip-flop takes the scan path from QN of the one before it
+  # the new flip-flop takes the leaf of the one before it, and the scan path from its QN
+  eco_connect $name CLK [$best_leaf getName]
+  dict incr added_to_leaf [$best_leaf getName]
   set previous [[$best findITerm QN] getNet]
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
@@ -180,7 +226,7 @@ foreach inst [$block getInsts] {
     eco_connect $name QN ${name}_scan
     set output [$block findNet ${name}_scan]
   }
-  eco_connect $name SE [[[$best findITerm SE] getNet] getName]
+  lappend scan_enables [[$best findITerm SE] getNet]
   eco_connect $name SI [$previous getName]
   foreach load $best_moved {
     eco_connect [[$load getInst] getName] [[$load getMTerm] getName] [$output getName]
@@ -188,6 +234,30 @@ foreach inst [$block getInsts] {
   dict set chain_of $name $best_chain
   lset lengths $best_chain [expr {[lindex $lengths $best_chain] + 1}]
   incr stitched
-  utl::info FLW 973 "$name joins scan chain $best_chain after [$best getName]"
+  utl::info FLW 973 "$name joins scan chain $best_chain after [$best getName] on [$best_leaf getName],\
+ [format %.1f [ord::dbu_to_microns [lindex $best_key 2]]] um away"
 }
-utl::info FLW 974 "$stitched new flip-flops stitched, chain lengths [join $lengths {, }]"
+
+# one buffer gives scan enable to every new flip-flop; it taps the smallest scan enable net of the
+# flip-flops they follow, and the repair stage buffers its net
+if {$stitched} {
+  set tap [lindex [lsort -integer -index 0 [lmap net [lsort -unique $scan_enables] {
+    list [llength [$net getITerms]] [$net getName]
+  }]] 0 1]
+  set buffer ${prefix}scan_enable_buffer
+  eco_add_cell $buffer BUFx4f_ASAP7_75t_L
+  eco_add_net ${prefix}scan_enable
+  eco_connect $buffer A $tap
+  eco_connect $buffer Y ${prefix}scan_enable
+  foreach inst $new_flops {
+    eco_connect [$inst getName] SE ${prefix}scan_enable
+  }
+  eco_legalize [list [$block findInst $buffer]]
+  foreach iterm [[$block findInst $buffer] getITerms] {
+    eco_mark [$iterm getNet]
+  }
+  utl::info FLW 967 "scan enable of the new flip-flops from $buffer on $tap"
+}
+set leaves [lsort -integer -decreasing -index 1 [lmap {leaf count} $added_to_leaf {list $leaf $count}]]
+utl::info FLW 974 "$stitched new flip-flops stitched on [llength $leaves] clock leaves (at most\
+ [lindex $leaves 0 1] a leaf), chain lengths [join $lengths {, }]"
