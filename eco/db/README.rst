@@ -13,8 +13,8 @@ content of its scripts or inputs changes.
 Stage                   Result
 ======================  ==========================================================
 edit list               ``build/eco/edits.tcl``, from the netlist and bindings
-edit                    ``eco_1_edit.odb``: edits applied, new registers stitched
-place                   ``eco_2_place.odb``: new cells placed, fill mended
+edit                    ``eco_1_edit.odb``: edits applied
+place                   ``eco_2_place.odb``: new cells placed, fill mended, new registers on their clock leaves and chains
 repair choice           ``build/eco/repairs.tcl``, chosen on estimated parasitics
 repair                  ``eco_3_repair.odb``: the chosen repairs applied
 route                   ``eco_4_route.odb``: changed nets routed again
@@ -65,16 +65,10 @@ Command                                Action
 =====================================  ==========================================
 
 Every net whose pins change is marked in the database, and the routing stage
-removes the wires of exactly those nets.
+removes the wires of those that differ from the start (see Marks).
 
 Scan, placement and fill
 ------------------------
-
-A new flip-flop joins the shortest chain that has a flip-flop on its own clock
-leaf (the same tree buffer on CLK), right after that flip-flop, so that the
-chain needs no new lockup latch. A leaf usually lies in one chain, because the
-chains are cut by leaf, so new flip-flops of one leaf lengthen that chain. The
-clock bindings choose the leaf, and with it the chain.
 
 A new cell is first put at the centre of the placed cells on its nets, then
 legalized by ``detailed_placement`` with every other cell locked. Fill around
@@ -83,33 +77,66 @@ cell covers it. The rest of each freed row span takes new fill cells, widest
 first. ``filler_placement`` is not used, because it places fill over the fill
 that is already there. Taps are never moved.
 
+Once placed, each new flip-flop (``SDFHx1`` with SI open) takes the clock leaf
+of a 1.0 flip-flop near it and joins that flip-flop's chain right after it, so
+that the chain needs no new lockup latch and every scan hop stays on one leaf.
+The leaf must come from the same clock source, through buffers only, as the
+register that the bindings name. Of the 1.0 flip-flops within 20 um, the one on
+the shortest chain is taken, then the nearest; a leaf takes at most six new
+sinks. The chains are cut west to east, so only the chains that pass near the
+change can take its registers: the balance rule of 1.0 (one eighth of every
+domain a chain) cannot hold, and the stage reports the chain lengths it leaves.
+All new flip-flops take scan enable from one new buffer on the smallest scan
+enable net among those of the flip-flops they follow, so that only that 1.0
+net is routed again; the repair stage buffers the new net for slew.
+
+Marks
+-----
+
+A net is marked before its first change, with its pins as they were then. The
+stages route again only the marked nets whose pins differ from those at the
+mark, that are new, or whose pins moved (a resize to other pin shapes). A clock
+leaf that the edit list bound a new register to, and that the scan stitch took
+it off again, so keeps its 1.0 wires.
+
 Repairs
 -------
 
 Setup is repaired to 50 ps at SS and hold to 17 ps at FF, with 24 ps of hold
-uncertainty at the macro clock pins, as in the flow. Every existing instance
-and every unchanged net is marked dont_touch, so that only new cells are sized
-and only changed nets are buffered. The session uses placement parasitics and
-writes no database. Its repairs are written as edit commands and applied in the
-next session, which never extracts, because extraction drops the router's
-patch wires from the database in memory.
+uncertainty at the macro clock pins, as in the flow, in up to three rounds.
+Each round legalizes its new cells as the edits were and estimates again,
+since legalization moves them by some microns and costs setup. During the slew
+and setup repair every existing instance and every unchanged or 1.0 net is
+dont_touch, so that only new cells are sized and only new nets are buffered.
+During hold repair the 1.0 cells are free, since a load on a dont_touch cell
+cannot move behind a buffer, and the changed 1.0 nets may take buffers before a
+load; a 1.0 cell that hold repair resizes gets its 1.0 master back. The session
+uses placement parasitics and writes no database. Its repairs are written as
+edit commands and applied in the next session, which never extracts, because
+extraction drops the router's patch wires from the database in memory.
 
 Routing
 -------
 
-The changed nets lose their wires, the design is routed globally, and every
-other net then loses its guides, so that ``detailed_route`` routes only the
-changed nets and takes the other wires as they are. Two things that looked
-simpler failed. In a fresh session ``global_route -start_incremental`` holds
-no routes, so ``-end_incremental`` gave a changed net no guide. With the 1.0
-guides put back on the unchanged nets, the detailed router's track assignment
-took every net (86,000 wires, as in the full route) and its first iteration
-ran at the full route's pace.
+The changed nets lose their wires and the design is routed globally; every
+other net then loses its guides. With the other nets kept as regular nets,
+the detailed router took 18 minutes an iteration at 8 threads for 1,300
+changed nets, as long as in a full route. So every other net is held as a
+special net while the router runs: its wire is detached, its shapes (segments
+and vias from the database, patches from the start DEF by ``def_patches.py``,
+since OpenROAD's Tcl interface reads no patch) become special wires, and after
+the route the special wires go and the detached wire is put back, so that the
+held nets keep their 1.0 wires exactly. The access points that the 1.0 route
+left in the database are removed first: with them in place the router stopped
+with a segmentation fault while writing its own. An iteration then takes about
+four minutes.
 
-Where the router stops on a pin without an access point (DRT-1231), the nets
-of the cells it names lose their wires too and it runs again. The routing
-stage writes its figures (minutes, nets rerouted) to ``eco_route.txt`` among
-the reports.
+Each attempt has at most 20 iterations. Where violations are left that name a
+held net, that net is routed too in the next attempt. Where the router stops on
+a pin without an access point (DRT-1231), the nets of every cell within a
+micron of that pin's cell are routed too. At most five attempts are made. The
+routing stage writes its figures (minutes, nets rerouted, violations left) to
+``eco_route.txt`` among the reports.
 
 Final report
 ------------

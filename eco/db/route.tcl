@@ -65,9 +65,11 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-# each attempt gets at most 20 iterations; what is left after them is mostly between a routed and a
-# held net, which the next attempt routes as well
-lappend arguments -droute_end_iter 20 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+# Each attempt gets at most 8 iterations: what is left after them is mostly shorts between a routed
+# and a held net, which no later iteration mends while the held net stays; the next attempt routes
+# that net as well. (Trial: 2,373 violations after the first iteration, 227 after the ninth, 185
+# after the thirteenth, at two and a half minutes an iteration.)
+lappend arguments -droute_end_iter 8 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 5
 
 # A pin without an access point (DRT-1231) can stop the router on a net that was not changed, as
