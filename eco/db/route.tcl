@@ -130,22 +130,35 @@ proc violation_count {report} {
 }
 
 # The nets of the set lose their wires and are routed again, globally and then in detail, with
-# every other net held. Where violations are left that involve held nets, those nets are routed
-# too in the next attempt, as are the nets around a pin that has no access point (DRT-1231).
-# Returns the minutes of detailed routing.
+# every other net held. Where violations are left, the nets that they name, held or routed, are
+# routed again in the next attempt with all others held, those routed before included; where the
+# router stops on a pin without an access point (DRT-1231), the nets around that pin are. The
+# patches of the held wires come from the start DEF first, then from a DEF of the last attempt.
+# Every net routed is added to the set; returns the minutes of detailed routing.
 set patches [eco_read_patches $::env(RESULTS_DIR)/eco_0_base.patches]
+set patches_stale 0
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 proc route_nets {routed_name} {
   upvar $routed_name routed
-  global arguments patches report
+  global arguments patches patches_stale report
   set block [ord::get_db_block]
-  dict for {name -} $routed {
-    destroy_wire [$block findNet $name]
-  }
   set minutes 0.0
+  set now $routed
   for {set attempt 0} {1} {incr attempt} {
-    guides_only_on $routed
-    set held [eco_hold_wires $routed $patches]
+    # once a route has run here, the patches of the held wires come from a DEF of this database
+    if {$patches_stale} {
+      set def $::env(RESULTS_DIR)/eco_4_route_attempt.def
+      write_def $def
+      exec python3 $::env(ECO_SCRIPTS)/def_patches.py $def $def.patches
+      set patches [eco_read_patches $def.patches]
+      set patches_stale 0
+    }
+    dict for {name -} $now {
+      destroy_wire [$block findNet $name]
+    }
+    set routed [dict merge $routed $now]
+    guides_only_on $now
+    set held [eco_hold_wires $now $patches]
     file delete -force $report
     set start [clock milliseconds]
     utl::teeStringBegin
@@ -153,26 +166,23 @@ proc route_nets {routed_name} {
     set output [utl::teeStringEnd]
     set minutes [expr {$minutes + ([clock milliseconds] - $start) / 60000.0}]
     eco_release_wires $held
-    set freed 0
+    set patches_stale 1
+    set next [dict create]
     if {$failed} {
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
       if {$attempt >= 4 || ![llength $pins]} {
         error $message
       }
+      # the route of this attempt is lost: its nets go again, with those around the pin
+      set next $now
       foreach {- pin} $pins {
         foreach net [access_window_nets [string range $pin 0 [expr {[string last / $pin] - 1}]]] {
-          if {![dict exists $routed [$net getName]]} {
-            dict set routed [$net getName] 1
-            destroy_wire $net
-            incr freed
-          }
+          dict set next [$net getName] 1
         }
       }
       utl::warn FLW 995 "detailed route stopped without an access point to [join [lmap {- pin} $pins {set pin}] {, }];\
- $freed nets around it lose their wires, and it runs again"
-      if {!$freed} {
-        error $message
-      }
+ [expr {[dict size $next] - [dict size $now]}] nets around it are routed too, and it runs again"
+      set now $next
       continue
     }
     set violations [violation_count $report]
@@ -181,17 +191,16 @@ proc route_nets {routed_name} {
     }
     foreach name [violation_nets $report] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
-        dict set routed $name 1
-        destroy_wire $net
-        incr freed
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set next $name 1
       }
     }
-    if {!$freed || $attempt >= 4} {
-      utl::warn FLW 990 "detailed route left $violations violations, none of them on a held net or out of attempts"
+    if {![dict size $next] || $attempt >= 4} {
+      utl::warn FLW 990 "detailed route left $violations violations, on no net or out of attempts"
       return $minutes
     }
-    utl::warn FLW 989 "detailed route left $violations violations; $freed held nets among them are routed again"
+    utl::warn FLW 989 "detailed route left $violations violations; the [dict size $next] nets they name are routed again"
+    set now $next
   }
 }
 
