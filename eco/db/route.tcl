@@ -39,23 +39,57 @@ puts $stream [join $touched \n]
 close $stream
 
 # In a fresh session global_route -start_incremental holds no routes, and -end_incremental then
-# gave no guide to a changed net, so the whole design is routed globally. The detailed router
+# gave no guide to a changed net, so the whole design is routed globally, once. The detailed router
 # routes every net that has guides, wires or not: with the 1.0 guides kept on the other nets, its
-# track assignment took every net, as in a full route. Only the nets to route keep guides.
+# track assignment took every net, as in a full route. So only the nets to route keep guides; the
+# others' are kept aside and put back when a later attempt routes them, since a second
+# global_route in the session gave guides that the router found not connected (DRT-0218).
+set saved_guides [dict create]
+set globally_routed 0
 proc guides_only_on {routed} {
+  global saved_guides globally_routed
   set block [ord::get_db_block]
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  if {!$globally_routed} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    set globally_routed 1
+  }
   set cleared 0
+  set restored 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+    if {[$net isSpecial]} {
       continue
     }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
+    set name [$net getName]
+    set guides [$net getGuides]
+    if {[dict exists $routed $name]} {
+      if {![llength $guides]} {
+        if {![dict exists $saved_guides $name]} {
+          utl::error FLW 960 "$name is to be routed and has no guides"
+        }
+        foreach entry [dict get $saved_guides $name] {
+          lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
+          set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+          $guide setIsJumper $jumper
+          $guide setIsConnectedToTerm $connected
+        }
+        incr restored
+      }
+      continue
+    }
+    if {[llength $guides]} {
+      set entries {}
+      foreach guide $guides {
+        set box [$guide getBox]
+        lappend entries [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        odb::dbGuide_destroy $guide
+      }
+      dict set saved_guides $name $entries
     }
     incr cleared
   }
-  utl::info FLW 999 "$cleared unchanged nets keep their wires and lose their guides"
+  utl::info FLW 999 "[dict size $routed] nets to route, $restored of them with their guides put back;\
+ $cleared others keep their wires and have no guides"
 }
 
 set arguments {}
