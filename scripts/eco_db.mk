@@ -64,9 +64,16 @@ $(ECO_REPAIRS): $(ECO_DB)/stamps/repairs $(ECO_RESULTS)/eco_2_place.odb
 $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_DB)/stamps/repair $(ECO_REPAIRS) $(ECO_RESULTS)/eco_2_place.odb
 	$(call eco_run,repair_apply,eco_3_repair)
 
+# routing in attempts, a session each, until one writes the routed database (see route.tcl)
 $(ECO_RESULTS)/eco_4_route.odb: $(ECO_DB)/stamps/route $(ECO_RESULTS)/eco_3_repair.odb
 	python3 $(ECO_SCRIPTS)/def_patches.py $(ECO_RESULTS)/eco_0_base.def $(ECO_RESULTS)/eco_0_base.patches
-	$(call eco_run,route,eco_4_route)
+	rm -f $@ $(ECO_RESULTS)/eco_route_next.txt $(ECO_RESULTS)/eco_4_route_part.*
+	attempt=0; while true; do \
+	  $(call eco_run,route,eco_4_route_$$attempt) ECO_ROUTE_ATTEMPT=$$attempt || exit 1; \
+	  if [ -f $@ ]; then break; fi; \
+	  if [ ! -f $(ECO_RESULTS)/eco_route_next.txt ]; then echo "eco-db: route attempt $$attempt wrote nothing"; exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_route.odb
 	$(call eco_run,fill,eco_5_fill)
