@@ -3,8 +3,8 @@ Release 1.1: lock detector, runs to date
 =========================================
 
 Release 1.1 is not signed off. This record gives the runs that decided the
-lock detector change and the first trial of the ECO stage on a rebuilt 1.0
-database.
+lock detector change, the first trial of the ECO stage on a rebuilt 1.0
+database, and the second run of the stage after its faults were mended.
 
 Release 1.0 rebuilt (run c128844-a)
 ===================================
@@ -114,3 +114,52 @@ is the first thing to mend.
 
 Not run: the fill and final stages of the ECO, the ECO's sign-off, its own
 checks and its hand-off views.
+
+ECO stage, second run (run 8128b8f-eco2)
+========================================
+
+The stage as of commit 8128b8f (``make eco-db`` with the delta of commit
+ffdb94b's patch, 8 threads) on run c128844-a's database. What changed after
+the trial, and why:
+
+- New registers take their clock leaf and chain place after placement, from
+  a 1.0 flip-flop within 20 um on the shortest chain, at most six new sinks a
+  leaf; one new buffer gives them scan enable, so that the 185-pin scan
+  enable net that the trial touched keeps its wires.
+- A net is marked before its first change with its pins; only nets whose
+  pins differ at the end are routed again.
+- Repair runs in rounds, each legalized as the edits were (the trial lost
+  17 ps of setup in legalization). Hold repair frees the 1.0 cells, since a
+  load on a dont_touch cell cannot move behind a buffer (the trial could not
+  mend the scan hop into a new register, 0.3 ps).
+- Routing holds every unchanged net as a special net (see the stage's
+  description): the trial's 18.9 minutes an iteration fell to about four.
+  Three faults were met on the way and are mended in the stage: with the
+  1.0 access points in the database the router stopped with a segmentation
+  fault while writing its own (dbITerm::setAccessPoint); a second
+  detailed_route in one session found the guides of nets that the first call
+  had seen held not connected (DRT-0218), so each attempt is a session; and
+  the trial's DRT-1231 retry could not read the pin's name, which is now
+  taken from the router's output.
+
+::
+
+   [INFO FLW-0992] 1072 cells of dem_lock_delta, 5836 edits written
+   [INFO FLW-0978] 81 fill cells where 54 cells were removed
+   [INFO FLW-0976] 1072 cells placed, at most 17.67 um from their seeds; 1379 fill cells removed, 913 added; 0 other cells moved
+   [INFO FLW-0967] scan enable of the new flip-flops from eco_scan_enable_buffer on net12565
+   [INFO FLW-0974] 138 new flip-flops stitched on 36 clock leaves (at most 6 a leaf), chain lengths 932, 935, 934, 941, 954, 982, 983, 950
+   [INFO FLW-0968] 1369 nets changed by the edits, the placement and the scan stitch
+   [INFO FLW-0993] before repair slow max: touched -348.1 ps, overall -348.1 ps; fast min: touched 13.2 ps, overall 8.3 ps;
+   [INFO FLW-0993] after repair round 1 slow max: touched 46.4 ps, overall 46.4 ps; fast min: touched 17.0 ps, overall 8.3 ps;
+   [INFO FLW-0993] after repair round 3 slow max: touched 50.6 ps, overall 50.6 ps; fast min: touched 17.0 ps, overall 8.3 ps;
+
+A new register sits a median 5.1 um from the 1.0 flip-flop it follows, at
+most 19.5 um. The chains that pass near the change took its registers: the
+longest is now 983 flip-flops against 936 in 1.0 (5% more shift cycles),
+and 1.0's balance rule (one eighth of each domain a chain) no longer holds.
+The repair added 20 slew buffers, 5 setup buffers and 41 hold buffers and
+resized 25 new cells, all legalized with 0 other cells moved; no 1.0 cell
+was resized. The repair session's figures are its own, on placement
+parasitics; the overall hold figure (8.3 ps) is a 1.0 path that the change
+does not touch.

@@ -213,8 +213,43 @@ if {$failed} {
   next_attempt $next "detailed route stopped without an access point to [join [lmap {- pin} $pins {set pin}] {, }]"
 }
 set violations [violation_count $report]
+# the nets of every cell within two microns of a violation
+proc violation_window_nets {report} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2.0]
+  set windows {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+        [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
+    }
+  }
+  close $stream
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [eco_box $inst]
+    foreach window $windows {
+      if {[eco_overlaps $box $window]} {
+        # clock nets and wide nets stay, unless a violation names them
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] <= 16} {
+            dict set nets [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Left violations: the next attempt routes the nets that they name and every net of the cells
+# around them, since routing the named nets alone among held neighbours left as many again
+# (trial: 81 violations on 46 nets, then 112 after eight more iterations).
 if {$violations} {
-  set next [dict create]
+  set next [violation_window_nets $report]
   dict for {name -} [violation_nets $report] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {

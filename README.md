@@ -103,16 +103,22 @@ lock_slip, in `[[extra_bench]]` of `signoff/dem_eco.toml`) pass bit for bit;
 coverage is 99.6% of lines and 98.8% of branches, and 28 of 30 and 17 of 20
 mutants are caught (`runs/mutants.rst`).
 
-Open: the ECO stage has placed the new logic on a rebuilt 1.0 database and
-stitched its 138 new flip-flops, but the trial run (`runs/release_1_1_progress.rst`)
-put every new register on two clock-tree leaves and one scan chain, and its
-timing repair left setup failing on the paths from the slot phase. The
-stage must give the new registers the nearest leaf of their clock and
-spread them over the chains. Its routing of the 1,273 changed nets left
-4,632 violations after the first pass (18.9 minutes at 8 threads) and then
-stopped on a pin without an access point (DRT-1231). `signoff/dem_eco.toml`
-cannot run before these are mended; its goals are placeholders until then,
-and there is no tag v1.1.
+Open: the ECO stage (second run 8128b8f-eco2 on run c128844-a's database,
+`runs/release_1_1_progress.rst`) now gives each new register a clock leaf
+and chain place next to a 1.0 flip-flop after placement (138 registers on 36
+leaves; the chains that pass there grow to at most 983 flip-flops against
+936, so 1.0's balance rule no longer holds), and its repair reaches the 1.0
+margins on the changed paths on placement parasitics (setup +50.6 ps at SS,
+hold +17.0 ps at FF). Its routing holds the 73,000 unchanged nets as special
+nets, which cut an iteration of the detailed router from 18.9 to about four
+minutes at 8 threads; routing the 1,435 changed nets left 227 violations
+after eight iterations, and the further attempts, which route the nets that
+the violations name, had not yet converged when this was written (81, then
+98 violations). The fill and final stages, `signoff/dem_eco.toml` (its
+[frozen] table and goals are generated from the stage's report by
+`eco/goals.py` once it routes clean), the own checks and hand-off views of
+the ECO database, and the clean `make signoff` of both releases have not
+run. There is no tag v1.1.
 
 ## Tools
 
@@ -225,6 +231,15 @@ utilization (`utilization`). On run f668755-a every one of them passes.
   configured frequency and the start within -0.25 to +0.35 sample of the
   symbol timing. A lock retry flips the parity but never steps the timing.
 - Only ACS_UNITS = 8 is built; an assertion rejects 4.
+- Release 1.1's ECO stitches each new register next to a 1.0 flip-flop of a
+  nearby clock leaf, so only the chains that pass near the change take them:
+  on run 8128b8f-eco2 the longest chain has 983 flip-flops against 936 in
+  1.0 (5% more shift cycles), and 1.0's rule of one eighth of each domain a
+  chain no longer holds.
+- The ECO routing removes the access points that the 1.0 route stored in the
+  database, since the router stopped with a segmentation fault while writing
+  its own over them; the router computes them again for the pins it routes,
+  and nothing after routing reads them.
 - The block is larger than planned: 66,047 synthesized cells against about
   44,500, mostly in the branch metrics, trellis and context pipeline
   (`runs/first_placement.rst`).
