@@ -131,12 +131,21 @@ left in the database are removed first: with them in place the router stopped
 with a segmentation fault while writing its own. An iteration then takes about
 four minutes.
 
-Each attempt has at most 20 iterations. Where violations are left that name a
-held net, that net is routed too in the next attempt. Where the router stops on
-a pin without an access point (DRT-1231), the nets of every cell within a
-micron of that pin's cell are routed too. At most five attempts are made. The
-routing stage writes its figures (minutes, nets rerouted, violations left) to
-``eco_route.txt`` among the reports.
+Each attempt has at most 8 iterations and runs in a session of its own: a
+second ``detailed_route`` in one session keeps the router's first reading of
+the design, and the guides of a net that the first call had seen held were
+then not connected (DRT-0218). Where violations are left, the next attempt
+routes the nets that they name and every net of at most 16 pins, clock nets
+aside, of the cells within two microns of each violation; routing the named
+nets alone among held neighbours left as many violations again. Where the
+router stops on a pin without an access point (DRT-1231), the next attempt
+routes the nets of every cell within a micron of that pin's cell as well.
+An attempt that leaves work writes ``eco_4_route_part.odb``, its DEF (the
+patches of the held wires for the next attempt) and the list of nets; the
+make recipe runs attempts until one writes ``eco_4_route.odb``, at most six.
+The last attempt repairs antennas, whose diodes' nets are one more attempt,
+and writes the stage's figures (minutes, attempts, nets rerouted,
+violations left) to ``eco_route.txt`` among the reports.
 
 Final report
 ------------
