@@ -163,3 +163,55 @@ resized 25 new cells, all legalized with 0 other cells moved; no 1.0 cell
 was resized. The repair session's figures are its own, on placement
 parasitics; the overall hold figure (8.3 ps) is a 1.0 path that the change
 does not touch.
+
+Routing of the second run held every unchanged net. The first attempt routed
+the 1,435 changed nets; the second, in a new session, the 272 nets that its
+violations named; the third, with the stage's window rule (the named nets and
+the small nets of every cell within 2 um of a violation), 946 nets. The rule
+was added to the script after the second attempt had shown that the named
+nets alone, among held neighbours, do not converge:
+
+::
+
+   attempt 0: 2373. 965. 917. 422. 366. 291. 263. 245. 227.   (violations after each iteration)
+   attempt 1: 1146. 449. 316. 168. 119. 113. 88. 81. 81.
+   attempt 2: 979. 310. 269. 23. 8. 1. 1. 0.
+   [INFO FLW-0996] detailed route 61.7 min in 3 attempts; 1868 of 74408 nets rerouted (1435 changed, 608 more named by violations, pins without access or diodes, 0 others); 0 violations left
+
+The detailed router ran 61.7 minutes at 8 threads in all (47.0 for the first
+two attempts, 14.7 for the third; peak 12.4 GB against 27.7 GB in the
+trial), and 1,868 of 74,408 nets (2.5%) have new wires; every other net keeps
+its 1.0 wires exactly. No antenna violation was found, so no diode was added.
+The time is no better than the 58 minutes of the 1.0 hold ECO, which rerouted
+every net: the first attempt's eight iterations (about 27 minutes with pin
+access) and a session for each attempt dominate it. A release run with the
+window rule from the second attempt on skips the second attempt of this run.
+
+Fill and final stages then ran, and ``make eco-db-report`` timed both
+databases from their extracted parasitics (the flow's final report, one
+extraction for the corners):
+
+::
+
+   [INFO FLW-0950] final slow max wns -17.5 ps, tns -28.5 ps
+   base setup wns overall (ps)             50.3
+   base hold wns overall (ps)              4.6
+   eco setup wns touched (ps)              -17.5
+   eco setup violations touched (ps)       4
+   eco hold wns overall (ps)               5.1
+   eco hold wns touched (ps)               13.6
+   cells added (logic) 1139, (fill) 1001; removed (logic) 54, (fill) 1420; moved 0; resized 0
+   nets rerouted (new nets included)       1934
+
+Setup fails on four paths, all from the new timing shadow register
+eco__1785_ through the 29-bit shadow adder (twelve MAJ stages) into macro
+4's write data (bits 24 to 28), by up to 17.5 ps. The repair session had
+estimated +50.6 ps on the same endpoints with placement parasitics, so the
+routed wires cost about 68 ps there; the router detours around held wires
+in the congested patch where the new logic sits. Ten of the cells on the
+worst path are LVT. Next: a repair stage on the routed database that swaps
+new cells on failing paths to SLVT of the same footprint (no wire changes),
+chosen with extracted parasitics in one session and applied in another.
+
+Not run on this database: the ECO's sign-off, its own checks and its
+hand-off views.

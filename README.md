@@ -111,14 +111,17 @@ leaves; the chains that pass there grow to at most 983 flip-flops against
 margins on the changed paths on placement parasitics (setup +50.6 ps at SS,
 hold +17.0 ps at FF). Its routing holds the 73,000 unchanged nets as special
 nets, which cut an iteration of the detailed router from 18.9 to about four
-minutes at 8 threads; routing the 1,435 changed nets left 227 violations
-after eight iterations, and the further attempts, which route the nets that
-the violations name, had not yet converged when this was written (81, then
-98 violations). The fill and final stages, `signoff/dem_eco.toml` (its
-[frozen] table and goals are generated from the stage's report by
-`eco/goals.py` once it routes clean), the own checks and hand-off views of
-the ECO database, and the clean `make signoff` of both releases have not
-run. There is no tag v1.1.
+minutes at 8 threads; it routed clean in three attempts, 61.7 minutes of
+detailed routing, with new wires on 1,868 of 74,408 nets and the 1.0 wires
+on all others, and no 1.0 cell moved. On the final database (extracted,
+flow's report) setup fails by 17.5 ps at SS on four paths from the new
+timing shadow through its adder into macro 4, which the estimate had put at
++50.6 ps; hold is +5.1 ps overall and +13.6 ps on the changed paths. A
+repair stage on the routed database (threshold swaps of new cells, no wire
+change) is next. `signoff/dem_eco.toml` (its [frozen] table and goals are
+generated from the stage's report by `eco/goals.py`), the own checks and
+hand-off views of the ECO database, and the clean `make signoff` of both
+releases have not run. There is no tag v1.1.
 
 ## Tools
 
