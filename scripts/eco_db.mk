@@ -10,11 +10,14 @@ ECO_REPORTS := $(ECO_DB)/flow/reports/asap7/dem/eco
 ECO_SCRIPTS := eco/db
 ECO_EDITS := $(ECO_DB)/edits.tcl
 ECO_REPAIRS := $(ECO_DB)/repairs.tcl
+ECO_VT_SWAPS := $(ECO_DB)/vt_swaps.tcl
+# setup of the changed paths after routing, in ps, that threshold swaps aim at
+ECO_VT_TARGET ?= 25
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(ECO_DB))/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	ECO_SCRIPTS=$(CURDIR)/$(ECO_SCRIPTS) ECO_PREFIX=$(ECO_PREFIX) ECO_EDITS=$(abspath $(ECO_EDITS)) \
-	ECO_REPAIRS=$(abspath $(ECO_REPAIRS))
+	ECO_REPAIRS=$(abspath $(ECO_REPAIRS)) ECO_VT_SWAPS=$(abspath $(ECO_VT_SWAPS)) ECO_VT_TARGET=$(ECO_VT_TARGET)
 eco_run = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: eco-db eco-db-report eco-scan-shift FORCE
@@ -36,6 +39,7 @@ $(eval $(call eco_stamp,place,$(ECO_COMMON) $(ECO_SCRIPTS)/place.tcl $(ECO_SCRIP
 $(eval $(call eco_stamp,repairs,$(ECO_COMMON) $(ECO_SCRIPTS)/repair_choose.tcl $(ECO_SCRIPTS)/placing.tcl flow/scripts/hold_buffers.tcl))
 $(eval $(call eco_stamp,repair,$(ECO_COMMON) $(ECO_SCRIPTS)/repair_apply.tcl))
 $(eval $(call eco_stamp,route,$(ECO_COMMON) $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/placing.tcl $(ECO_SCRIPTS)/held_wires.tcl $(ECO_SCRIPTS)/def_patches.py))
+$(eval $(call eco_stamp,vt,$(ECO_COMMON) $(ECO_SCRIPTS)/vt_choose.tcl $(ECO_SCRIPTS)/vt_apply.tcl flow/scripts/layer_rc.tcl))
 $(eval $(call eco_stamp,fill,$(ECO_COMMON) $(ECO_SCRIPTS)/fill.tcl))
 $(eval $(call eco_stamp,final,flow/config.mk $(wildcard flow/scripts/*.tcl)))
 
@@ -75,7 +79,15 @@ $(ECO_RESULTS)/eco_4_route.odb: $(ECO_DB)/stamps/route $(ECO_RESULTS)/eco_3_repa
 	  attempt=$$((attempt + 1)); \
 	done
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_route.odb
+# threshold swaps of new cells on the routed database, chosen on extracted parasitics in one
+# session and applied in another
+$(ECO_VT_SWAPS): $(ECO_DB)/stamps/vt $(ECO_RESULTS)/eco_4_route.odb
+	$(call eco_run,vt_choose,eco_4_vt_choose)
+
+$(ECO_RESULTS)/eco_4_vt.odb: $(ECO_DB)/stamps/vt $(ECO_VT_SWAPS) $(ECO_RESULTS)/eco_4_route.odb
+	$(call eco_run,vt_apply,eco_4_vt)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_vt.odb
 	$(call eco_run,fill,eco_5_fill)
 	cp $(ECO_RESULTS)/eco_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_0_base.sdc $(ECO_RESULTS)/5_route.sdc

@@ -18,6 +18,7 @@ place                   ``eco_2_place.odb``: new cells placed, fill mended, new 
 repair choice           ``build/eco/repairs.tcl``, chosen on estimated parasitics
 repair                  ``eco_3_repair.odb``: the chosen repairs applied
 route                   ``eco_4_route.odb``: changed nets routed again
+threshold swaps         ``build/eco/vt_swaps.tcl`` chosen on extracted parasitics, ``eco_4_vt.odb``
 fill                    ``6_1_fill.odb`` and ``6_1_fill.sdc``
 final                   ``6_final.*`` and the GDS, by the flow's final report
 ======================  ==========================================================
@@ -146,6 +147,18 @@ make recipe runs attempts until one writes ``eco_4_route.odb``, at most six.
 The last attempt repairs antennas, whose diodes' nets are one more attempt,
 and writes the stage's figures (minutes, attempts, nets rerouted,
 violations left) to ``eco_route.txt`` among the reports.
+
+Threshold swaps
+---------------
+
+The routed wires cost the changed paths more than placement parasitics show:
+on run 8128b8f-eco2 the shadow adder's paths into macro 4 fell from +50.6 ps
+(estimate) to -17.5 ps (extracted). A session extracts the routed database as
+the flow's final report does and, in rounds, swaps every new cell on a path
+short of ``ECO_VT_TARGET`` (25 ps at SS) to the SLVT master of the same
+footprint and pins, which needs no wire change; 1.0 cells are not touched.
+The swaps are written as ``eco_resize`` commands and applied in a session that
+never extracts, which fails if any swap would mark a net.
 
 Final report
 ------------

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_4_route.odb eco_0_base.sdc
+load_design eco_4_vt.odb eco_0_base.sdc
 
 # the fill was mended where each cell was placed; filler_placement is not run, since it places
 # fill over the fill that is there
