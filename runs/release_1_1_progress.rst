@@ -203,15 +203,29 @@ extraction for the corners):
    cells added (logic) 1139, (fill) 1001; removed (logic) 54, (fill) 1420; moved 0; resized 0
    nets rerouted (new nets included)       1934
 
-Setup fails on four paths, all from the new timing shadow register
+Setup failed on four paths, all from the new timing shadow register
 eco__1785_ through the 29-bit shadow adder (twelve MAJ stages) into macro
 4's write data (bits 24 to 28), by up to 17.5 ps. The repair session had
 estimated +50.6 ps on the same endpoints with placement parasitics, so the
 routed wires cost about 68 ps there; the router detours around held wires
 in the congested patch where the new logic sits. Ten of the cells on the
-worst path are LVT. Next: a repair stage on the routed database that swaps
-new cells on failing paths to SLVT of the same footprint (no wire changes),
-chosen with extracted parasitics in one session and applied in another.
+worst path were LVT.
 
-Not run on this database: the ECO's sign-off, its own checks and its
-hand-off views.
+The stage then got a threshold swap step on the routed database (commit
+after fd81093): one session extracts as the final report does and swaps new
+cells on paths short of 25 ps at SS to the SLVT master of the same
+footprint; another applies the swaps without extraction. Fill, final report
+and the report then ran again on its result:
+
+::
+
+   [INFO FLW-0957] before: setup -17.5 ps at SS, hold 5.1 ps at FF
+   [INFO FLW-0956] round 1: 6 paths under 25 ps (0 with no new cell left to swap), 27 cells swapped; setup 37.7 ps
+   [INFO FLW-0950] final slow max wns 0.0 ps, tns 0.0 ps
+   eco setup wns overall (ps)              37.7
+   eco hold wns overall (ps)               5.1
+   eco hold wns touched (ps)               13.6
+
+The hold figure overall is that of a 1.0 path (4.6 ps on the 1.0 database
+in the same analysis); the changed paths have 13.6 ps.
+

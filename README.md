@@ -114,14 +114,15 @@ nets, which cut an iteration of the detailed router from 18.9 to about four
 minutes at 8 threads; it routed clean in three attempts, 61.7 minutes of
 detailed routing, with new wires on 1,868 of 74,408 nets and the 1.0 wires
 on all others, and no 1.0 cell moved. On the final database (extracted,
-flow's report) setup fails by 17.5 ps at SS on four paths from the new
+flow's report) setup had failed by 17.5 ps at SS on four paths from the new
 timing shadow through its adder into macro 4, which the estimate had put at
-+50.6 ps; hold is +5.1 ps overall and +13.6 ps on the changed paths. A
-repair stage on the routed database (threshold swaps of new cells, no wire
-change) is next. `signoff/dem_eco.toml` (its [frozen] table and goals are
-generated from the stage's report by `eco/goals.py`), the own checks and
-hand-off views of the ECO database, and the clean `make signoff` of both
-releases have not run. There is no tag v1.1.
++50.6 ps; a threshold swap step on the routed database (27 new cells to SLVT
+of the same footprint, no wire change) brought the design to +37.7 ps at SS,
+with hold +5.1 ps overall (a 1.0 path) and +13.6 ps on the changed paths.
+`signoff/dem_eco.toml` now has its [frozen] table and goals, generated from
+this run's report by `eco/goals.py`. Its sign-off, the own checks and hand-
+off views of the ECO database were started on this database; the clean `make
+signoff` of both releases has not run. There is no tag v1.1.
 
 ## Tools
 
