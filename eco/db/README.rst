@@ -132,6 +132,14 @@ left in the database are removed first: with them in place the router stopped
 with a segmentation fault while writing its own. An iteration then takes about
 four minutes.
 
+The router checks a held wire only against the nets it routes, not against
+the cells: on run 8128b8f-eco2, 1.0 wires on M2 over new scan flip-flops,
+whose layouts have M2 and V1 obstructions, shorted in the layout (74 shorts
+in the sign-off's layout trace) while the router reported none. So the first
+attempt also routes every unchanged net with a wire shape or via on a layer
+on which a new cell has shapes above M1, within that cell's outline (404
+nets on that run's database).
+
 Each attempt has at most 8 iterations and runs in a session of its own: a
 second ``detailed_route`` in one session keeps the router's first reading of
 the design, and the guides of a net that the first call had seen held were

@@ -125,3 +125,111 @@ proc eco_release_wires {held} {
     $wire attach $net
   }
 }
+
+# the layers of a master's shapes above M1 (obstructions and pins), implants aside
+proc eco_upper_layers {master} {
+  set layers [dict create]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && [$layer getName] ne "M1"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && [$layer getName] ne "M1"} {
+          dict set layers [$layer getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
+# the routed nets outside the given set with a wire shape on a layer, or a via touching a layer,
+# on which a new cell (name with the prefix) has shapes, within that cell's outline
+proc eco_nets_over_new_cells {prefix skip} {
+  set block [ord::get_db_block]
+  set bucket [ord::microns_to_dbu 5.0]
+  set cells [dict create]
+  set upper_of [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $prefix* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![dict exists $upper_of [$master getName]]} {
+      dict set upper_of [$master getName] [eco_upper_layers $master]
+    }
+    set layers [dict get $upper_of [$master getName]]
+    if {![llength $layers]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layers]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        dict lappend cells "$bx,$by" $entry
+      }
+    }
+  }
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [eco_wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "box"} {
+        lassign $shape - layer x0 y0 x1 y1
+        set names [list [$layer getName]]
+      } else {
+        lassign $shape - via x y
+        set via_box [$via getBBox]
+        set x0 [expr {$x + [$via_box xMin]}]
+        set y0 [expr {$y + [$via_box yMin]}]
+        set x1 [expr {$x + [$via_box xMax]}]
+        set y1 [expr {$y + [$via_box yMax]}]
+        set names {}
+        foreach box [$via getBoxes] {
+          lappend names [[$box getTechLayer] getName]
+        }
+      }
+      set hit 0
+      set keys {}
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          lappend keys "$bx,$by"
+        }
+      }
+      foreach key $keys {
+        if {![dict exists $cells $key]} {
+          continue
+        }
+        foreach entry [dict get $cells $key] {
+          lassign $entry cx0 cy0 cx1 cy1 layers
+          if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+            foreach name $names {
+              if {$name in $layers} {
+                set hit 1
+                break
+              }
+            }
+          }
+          if {$hit} {
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+      if {$hit} {
+        dict set found [$net getName] 1
+        break
+      }
+    }
+  }
+  return $found
+}

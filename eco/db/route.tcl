@@ -73,6 +73,13 @@ if {$attempt == 0} {
   foreach name $touched {
     dict set now $name 1
   }
+  # A held wire is an obstacle only to the nets being routed: the router does not check it against
+  # the cells, so a 1.0 wire over a new cell that has shapes above M1 (the scan flip-flop's M2 and
+  # V1 obstructions) stayed and shorted in the layout (run 8128b8f-eco2, 74 shorts). Such nets are
+  # routed too.
+  set over_cells [eco_nets_over_new_cells $::env(ECO_PREFIX) $now]
+  set now [dict merge $now $over_cells]
+  utl::info FLW 953 "[dict size $over_cells] unchanged nets have wires over new cells' shapes above M1 and are routed too"
   set routed [dict create]
   set minutes 0.0
   set patches_file $results/eco_0_base.patches
