@@ -229,3 +229,54 @@ and the report then ran again on its result:
 The hold figure overall is that of a 1.0 path (4.6 ps on the 1.0 database
 in the same analysis); the changed paths have 13.6 ps.
 
+
+Sign-off and own checks of the second run's database
+====================================================
+
+``signoff run signoff/dem_eco.toml -j 6`` on that database (8128b8f-eco2
+with the threshold swaps; the [frozen] table and goals generated from its
+report, commit c932692). What had finished when this was written:
+
+::
+
+   PASS  placement, size, structure, design, grid, parasitics, electrical, crossings, corners,
+         bench, power, exceptions, constrained, clocks, sdc, ir, coverage
+   PASS  slack        36 of 36 items passed
+   FAIL  frozen       9 of 10 items passed
+         fail listed: 1 frozen.except names that match no change: FILLER_*
+         note: clock_tree: frozen.except allows 138 changes
+         note: placement: frozen.except allows 54 changes
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 74 shorts: the inside of eco__1856_ to u_core/u_loop_filters/_1013_, clknet_leaf_139_clk_core_regs
+         to eco__0975_ to eco_scan_enable to g_traceback[0].u_traceback/_0058_, the inside of eco__1759_ to
+         u_core/timing_error[3], ... and 69 more
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 29 of 7491 registers' next states differ from the RTL: u_core.u_error_detectors.new_lock_timer[0], ...
+         fail macros: 51 of 1814 macro inputs differ from the RTL: u_core.u_context_ram.g_bank[6].u_macro/wdata_in[24], ...
+         note: 133 registers of the RTL have no partner: u_core.detector_new_track_count[5], ...
+         note: 156 registers of the final netlist have no partner: eco__1763_, eco__1764_, ...
+
+Diagnosis and what followed:
+
+- frozen: the placement check does not count fill as a change, so the
+  ``FILLER_*`` entry matched nothing; ``eco/goals.py`` no longer writes it.
+- lvs: net _1013_ keeps its 1.0 M2 wire across the new scan flip-flop
+  eco__1856_, whose layout has M2 and V1 obstructions. The router checks a
+  held wire only against the nets it routes, so it reported none of these.
+  The routing stage now also routes, in its first attempt, every unchanged
+  net with a wire shape or via on a layer where a new cell has shapes above
+  M1, inside that cell's outline: 404 nets on this database, among them
+  _1013_, timing_error[3], clknet_leaf_139_clk_core_regs and
+  g_traceback[0].u_traceback/_0058_ of the shorts named. Not yet run.
+- rtl: the new registers carry the delta's names (eco__1763_ and on), and
+  the check pairs none of them with the patched RTL's registers, so the 1.0
+  registers and macro inputs that they feed differ. The ECO must give each
+  new register a name that the RTL's register can be paired with. Open.
+
+Own checks (``make own-checks OWN=build/own_eco OWN_ODB=...``): scan shift
+(8 chains shift 7,611 flip-flops as stitched, lengths 932 to 983), four-state
+reset, clock insertion (SS clk_core 302.3 ps), skew (52.7, 58.5 and 65.9 ps
+at SS, TT and FF), macro hold (+41.7, +25.4, +19.1 ps) and setup, hold
+buffers, utilization (55.7% in the final database) pass. The SLVT share
+passes (1.2% of cells) but its origin item failed: no 1_synth.odb beside the
+ECO's database; the ECO stage now copies the 1.0 one there.

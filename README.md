@@ -119,10 +119,15 @@ timing shadow through its adder into macro 4, which the estimate had put at
 +50.6 ps; a threshold swap step on the routed database (27 new cells to SLVT
 of the same footprint, no wire change) brought the design to +37.7 ps at SS,
 with hold +5.1 ps overall (a 1.0 path) and +13.6 ps on the changed paths.
-`signoff/dem_eco.toml` now has its [frozen] table and goals, generated from
-this run's report by `eco/goals.py`. Its sign-off, the own checks and hand-
-off views of the ECO database were started on this database; the clean `make
-signoff` of both releases has not run. There is no tag v1.1.
+`signoff/dem_eco.toml` has its [frozen] table and goals, generated from this
+run's report by `eco/goals.py`. Its sign-off on this database passed slack
+(36 of 36), the crossings, power, drop, bench and coverage checks, and
+failed frozen (a stale except entry, mended), lvs (74 shorts where 1.0 wires
+held as obstacles cross new scan flip-flops' M2 shapes; the routing stage
+now routes those 404 nets too, not yet run) and rtl (the new registers keep
+the delta's names and pair with no RTL register; open). The own checks pass
+on it, scan shift included. The clean `make signoff` of both releases has
+not run. There is no tag v1.1.
 
 ## Tools
 
