@@ -273,6 +273,41 @@ Diagnosis and what followed:
   registers and macro inputs that they feed differ. The ECO must give each
   new register a name that the RTL's register can be paired with. Open.
 
+Later results of the same sign-off run:
+
+::
+
+   FAIL  equiv        4 of 6 items passed
+         fail registers: 28 of 7490 registers' next states differ from the synthesised netlist: u_core.u_error_detectors.new_lock_timer[0], ...
+         note: 132 registers of the synthesised netlist have no partner: u_core.u_context_pipeline.detector_track_count[0], ...
+   FAIL  routing      4 of 12 items passed
+         fail rules/Short/M2: 251 ...: clknet_leaf_102_clk_core_regs and eco_net_7 at 206.424 55.665 um,
+         clknet_leaf_139_clk_core_regs and eco_scan_enable at 273.987 64.755 um, ...
+         fail rules/Corner_Spacing/M3: 205 ...; Corner_Spacing/M2: 77; Lef58EolKeepOut/M2: 78; ...
+         fail shorts: 110 shorts: eco_net_6 to u_core/u_context_pipeline/_01303_ on M2 at 183.681 62.685 um, ...
+   PASS  macros       19 of 19 items passed
+   FAIL  gatesim      16 of 24 items passed
+         fail final/test=lock_loss,cases=lock_loss: ... channel 2 byte 102: expected byte 102 {gap 0, 0x25}, got {gap 0, 0x24}
+         ... status at the end: read LOCKED (0x018): expected 0x0000000f, got 0x00000003
+         ... read RETRIES (0x01c): expected 0x00000004, got 0x0000000c
+         (and enable_odd, disable, overrun and the four reset runs, each on channels 2 and 3)
+
+- equiv fails as rtl does: the new registers pair with none of the
+  synthesised netlist's.
+- routing: the layout check of the routed database finds shorts and
+  spacing errors between new wires and 1.0 wires that the router, with the
+  1.0 wires held, reported none of. Some run through new scan flip-flops
+  (the cause mended above); others, such as eco_net_6 against the held net
+  _01303_, are between two wires, and their cause is not found yet. The
+  stage needs a check of its own routed result before it writes the
+  database, and the held shapes need to be compared with the wires' own.
+- gatesim: the final netlist does not behave as the patched RTL. Channels
+  2 and 3 take a wrong bit early in lock_loss, then lose lock and retry 12
+  times against 4; the other runs fail the same way. The bench passes on
+  the patched RTL, so the edited netlist differs from it in function: the
+  delta, its bindings or the edits are wrong somewhere. This is the first
+  simulation of the edited netlist; it was not localised in this session.
+
 Own checks (``make own-checks OWN=build/own_eco OWN_ODB=...``): scan shift
 (8 chains shift 7,611 flip-flops as stitched, lengths 932 to 983), four-state
 reset, clock insertion (SS clk_core 302.3 ps), skew (52.7, 58.5 and 65.9 ps

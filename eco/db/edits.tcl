@@ -210,3 +210,18 @@ proc eco_place {inst_name x y orient} {
     }
   }
 }
+
+# macro clock pins keep the flow's 24 ps of hold uncertainty, which the new macro input paths need
+proc eco_macro_clock_uncertainty {} {
+  set pins {}
+  foreach inst [[eco_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
+          lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -hold 24 $pins
+}

@@ -9,18 +9,7 @@ source $::env(DEM_FLOW)/hold_buffers.tcl
 set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 
-# macro clock pins keep the flow's 24 ps of hold uncertainty, which the new macro input paths need
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-        lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-}
-set_clock_uncertainty -hold 24 $macro_clock_pins
+eco_macro_clock_uncertainty
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]

@@ -10,23 +10,14 @@ if {$stage eq "base"} {
   set spef $::env(RESULTS_DIR)/6_final.spef
 }
 source $::env(DEM_FLOW)/layer_rc.tcl
+source $::env(ECO_SCRIPTS)/edits.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-        lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-}
-set_clock_uncertainty -hold 24 $macro_clock_pins
+eco_macro_clock_uncertainty
 
 # drivers of the changed nets that this database has
 set pins {}

@@ -11,17 +11,7 @@ set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 set target $::env(ECO_VT_TARGET)
 
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-        lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-}
-set_clock_uncertainty -hold 24 $macro_clock_pins
+eco_macro_clock_uncertainty
 set_propagated_clock [all_clocks]
 
 # extracted as the flow's final report does, one extraction for the corners

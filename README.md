@@ -124,10 +124,14 @@ run's report by `eco/goals.py`. Its sign-off on this database passed slack
 (36 of 36), the crossings, power, drop, bench and coverage checks, and
 failed frozen (a stale except entry, mended), lvs (74 shorts where 1.0 wires
 held as obstacles cross new scan flip-flops' M2 shapes; the routing stage
-now routes those 404 nets too, not yet run) and rtl (the new registers keep
-the delta's names and pair with no RTL register; open). The own checks pass
-on it, scan shift included. The clean `make signoff` of both releases has
-not run. There is no tag v1.1.
+now routes those 404 nets too, not yet run) and rtl and equiv (the new
+registers keep the delta's names and pair with no register of the RTL or its
+synthesis; open), routing (shorts and spacing errors between new and held
+wires that the router did not report; open), and gatesim: the edited netlist
+fails eight of the twelve bench runs on channels 2 and 3 (lock_loss retries
+12 times against 4), so it differs from the patched RTL in function; not yet
+localised. The own checks pass on it, scan shift included. The clean `make
+signoff` of both releases has not run. There is no tag v1.1.
 
 ## Tools
 
