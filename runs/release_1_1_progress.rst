@@ -292,8 +292,23 @@ Later results of the same sign-off run:
          ... read RETRIES (0x01c): expected 0x00000004, got 0x0000000c
          (and enable_odd, disable, overrun and the four reset runs, each on channels 2 and 3)
 
+   FAIL  drc          3 of 5 items passed
+         fail rule/M2.S.6: 22 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+         fail rule/M3.S.6: 65 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   PASS  mutants      2 of 2 items passed
+   FAIL  goals        5 of 6 items passed
+         fail nets_rerouted: 1997 (at most 1934)
+   ERROR record       runs/signoff.csv has no row for dem_eco
+   SIGNOFF FAIL dem_eco (not signed off): 21 passed; failed: gatesim, equiv, rtl, frozen, routing, drc, lvs, goals, record
+   figures: ... cell_area_um2=9604.5 ... setup_slack_ns=0.03771 hold_slack_ns=0.009721 ...
+
 - equiv fails as rtl does: the new registers pair with none of the
   synthesised netlist's.
+- drc: corner-to-corner spacing on M2 and M3 inside the changed area, which
+  the router, with the 1.0 wires held, did not keep; the same cause as the
+  routing check's errors.
+- goals: the sign-off counts 1,997 nets rerouted where the stage's own DEF
+  comparison counted 1,934; the bound must come from the same count.
 - routing: the layout check of the routed database finds shorts and
   spacing errors between new wires and 1.0 wires that the router, with the
   1.0 wires held, reported none of. Some run through new scan flip-flops

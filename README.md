@@ -130,8 +130,11 @@ synthesis; open), routing (shorts and spacing errors between new and held
 wires that the router did not report; open), and gatesim: the edited netlist
 fails eight of the twelve bench runs on channels 2 and 3 (lock_loss retries
 12 times against 4), so it differs from the patched RTL in function; not yet
-localised. The own checks pass on it, scan shift included. The clean `make
-signoff` of both releases has not run. There is no tag v1.1.
+localised. DRC fails on corner-to-corner spacing of M2 and M3 in the changed
+area (87), with the routing check. Verdict of that run: SIGNOFF FAIL
+dem_eco, 21 passed, setup +37.7 ps and hold +9.7 ps. The own checks pass on
+it, scan shift included. The clean `make signoff` of both releases has not
+run. There is no tag v1.1.
 
 ## Tools
 
