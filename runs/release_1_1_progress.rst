@@ -330,3 +330,96 @@ at SS, TT and FF), macro hold (+41.7, +25.4, +19.1 ps) and setup, hold
 buffers, utilization (55.7% in the final database) pass. The SLVT share
 passes (1.2% of cells) but its origin item failed: no 1_synth.odb beside the
 ECO's database; the ECO stage now copies the 1.0 one there.
+
+
+The functional difference, localised
+====================================
+
+The bench of the patched copy was compiled with Verilator twice on this
+machine, once on the patched RTL and once on the ECO database's netlist
+(written without fill, cells from the kit's typical Liberty, the own checks'
+models), with each macro model printing its writes. Run lock_loss with seed
+1: the writes of macros 0 to 6 agree until macro 6, word 2c + 1 of channel
+3, where bits [30:24] (the track count) read 6 in the RTL and 3 in the
+netlist, then 1 against 0 and 4 against 3. The netlist's track count thus
+always started from 0, as in a context just built.
+
+Two probes gave the cause. The build flags of the record stages
+(``build_at``) switch in cycles 16-17, 18-19, 20-21 and so on of a slot, and
+the synthesis of release 1.0 names each stage's flip-flop by the even cycle
+of its declared index: ``build_at[16]`` is the flag of cycles 16 and 17, not
+of cycle 21. The bindings had taken ``build_at[16]`` and ``build_at[18]`` as
+the flags of cycles 21 and 22 (the two reads of macro 6's book word), so the
+new logic zeroed the track count and the timing shadow by the build flag of
+the slot two slots later, another channel's. The flags of cycles 21 and 22
+are ``build_at[20]`` and ``build_at[22]``.
+
+With only those two buffer inputs moved in the netlist text, the same bench
+passed all 14 runs with three seeds each (``+verilator+rand+reset+2``),
+where the unedited netlist had failed eight of twelve at sign-off. The
+bindings now name ``build_at[20]`` and ``build_at[22]``, and the stage runs
+again from its edit list.
+
+New registers' names
+====================
+
+The delta's synthesis now keeps its registers' names (``splitnets`` and
+``rename -wire`` before mapping), and the bindings give each register of
+the delta the name of its register in the patched RTL (``track_held`` is
+``u_core/u_error_detectors/track_held``, ``integral_shift`` is
+``u_core/u_context_pipeline/integral_line``, and so on for 13 registers). The
+edit list writes the final name of each of the 138 new flip-flops beside it;
+the stages know them by the prefix, and the fill stage gives them their RTL
+names once the database is routed. The edit list fails on a delta register
+with no name in the bindings and on a name that matches no register; each
+was seen to fail once (a bindings file without ``shadow_low``, one with the
+name ``integral_shft``, and one with a ``lock_spare`` that the delta lacks:
+FLW-0990 in all three).
+
+ECO stage, third run: the unchanged nets kept regular
+=====================================================
+
+The stage ran again from its edit list with both changes above (the
+bindings' build flags and the register names), 8 threads, on run c128844-a's
+database. Edit, placement, scan and repair:
+
+::
+
+   [INFO FLW-0992] 1060 cells of dem_lock_delta, 5758 edits written ..., 138 registers named
+   [INFO FLW-0974] 138 new flip-flops stitched on 32 clock leaves (at most 6 a leaf), chain lengths 932, 935, 934, 944, 959, 981, 980, 946
+   [INFO FLW-0968] 1346 nets changed by the edits, the placement and the scan stitch
+   [INFO FLW-0993] before repair slow max: touched -388.9 ps, overall -388.9 ps; fast min: touched 12.8 ps, overall 8.3 ps;
+   [INFO FLW-0993] after repair round 2 slow max: touched 50.6 ps, overall 50.6 ps; fast min: touched 17.0 ps, overall 8.3 ps;
+
+Before routing, the netlist of the placed database (scan stitched, no
+repair yet) was simulated with the bench of the patched copy as above: all
+14 runs pass with two seeds each.
+
+The routing stage first ran with every unchanged net kept as a regular net
+with its wires and no guides (no access point removed), so that the router
+would check the new wires against them with every rule. The first attempt
+took 1,754 nets (1,346 changed and 349 unchanged nets with wires over new
+cells' shapes above M1, and their nets):
+
+::
+
+   [INFO FLW-0999] attempt 0: 1754 nets to route; 72635 others keep their wires and lose their guides
+   pin access and track assignment                       13.3 min
+   iteration 0: 5176 violations                          41.5 min   peak 24.4 GB
+   iteration 1:  851 violations                          38.9 min   peak 24.7 GB
+
+Each iteration of the detailed router took as long as in a full route, since
+it still visits the whole die, and at that pace the stage would not have
+finished in this session; the run was stopped in its third iteration. The
+stage keeps it as an option (``ECO_ROUTE_HELD=0``); held routing is the
+default again.
+
+The signoff errors of run 8128b8f-eco2 that had looked unexplained were read
+again on its database. At the short of ``eco_net_6`` against
+``u_core/u_context_pipeline/_01303_`` (183.681, 62.685 um) the held net's
+via23 stands on the M2 scan enable pin of a new scan flip-flop that
+``eco_net_6`` feeds; at ``clknet_leaf_139_clk_core_regs`` against
+``eco_scan_enable`` (273.987, 64.755 um) the held clock wire on M2 crosses
+the scan enable pin of another. Both are held wires over new cells' shapes
+above M1, the cause mended before this run, and not a fault of the held
+shapes.

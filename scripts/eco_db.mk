@@ -3,21 +3,26 @@ ECO_BASE ?= $(RESULTS)
 ECO_NETLIST ?= eco/db/test/lock_standin.v
 ECO_BINDINGS ?= eco/db/test/lock_standin.bind
 ECO_PREFIX ?= eco_
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 
 ECO_RESULTS := $(ECO_DB)/flow/results/asap7/dem/eco
 ECO_REPORTS := $(ECO_DB)/flow/reports/asap7/dem/eco
 ECO_SCRIPTS := eco/db
 ECO_EDITS := $(ECO_DB)/edits.tcl
+ECO_REGISTER_NAMES := $(ECO_DB)/register_names.txt
 ECO_REPAIRS := $(ECO_DB)/repairs.tcl
 ECO_VT_SWAPS := $(ECO_DB)/vt_swaps.tcl
+# 1: the routing stage holds the unchanged nets as special nets; 0 keeps them regular, at about
+# ten times the time an iteration (see eco/db/route.tcl)
+ECO_ROUTE_HELD ?= 1
 # setup of the changed paths after routing, in ps, that threshold swaps aim at
 ECO_VT_TARGET ?= 25
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(ECO_DB))/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	ECO_SCRIPTS=$(CURDIR)/$(ECO_SCRIPTS) ECO_PREFIX=$(ECO_PREFIX) ECO_EDITS=$(abspath $(ECO_EDITS)) \
-	ECO_REPAIRS=$(abspath $(ECO_REPAIRS)) ECO_VT_SWAPS=$(abspath $(ECO_VT_SWAPS)) ECO_VT_TARGET=$(ECO_VT_TARGET)
+	ECO_REPAIRS=$(abspath $(ECO_REPAIRS)) ECO_REGISTER_NAMES=$(abspath $(ECO_REGISTER_NAMES)) \
+	ECO_VT_SWAPS=$(abspath $(ECO_VT_SWAPS)) ECO_VT_TARGET=$(ECO_VT_TARGET) ECO_ROUTE_HELD=$(ECO_ROUTE_HELD)
 eco_run = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: eco-db eco-db-report eco-scan-shift FORCE
@@ -89,7 +94,7 @@ $(ECO_VT_SWAPS): $(ECO_DB)/stamps/vt $(ECO_RESULTS)/eco_4_route.odb
 $(ECO_RESULTS)/eco_4_vt.odb: $(ECO_DB)/stamps/vt $(ECO_VT_SWAPS) $(ECO_RESULTS)/eco_4_route.odb
 	$(call eco_run,vt_apply,eco_4_vt)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_vt.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DB)/stamps/fill $(ECO_RESULTS)/eco_4_vt.odb $(ECO_EDITS)
 	$(call eco_run,fill,eco_5_fill)
 	cp $(ECO_RESULTS)/eco_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_0_base.sdc $(ECO_RESULTS)/5_route.sdc
@@ -106,7 +111,7 @@ eco-db: $(ECO_RESULTS)/6_final.gds
 eco-db-report:
 	for stage in base eco; do $(call eco_run,timing,eco_timing_$$stage) ECO_TIMING_STAGE=$$stage || exit 1; done
 	python3 $(ECO_SCRIPTS)/compare.py $(ECO_RESULTS)/eco_0_base.def $(ECO_RESULTS)/6_final.def $(ECO_PREFIX) \
-	  $(ECO_REPORTS)/eco_route.txt $(ECO_REPORTS)/eco_timing_base.txt $(ECO_REPORTS)/eco_timing_eco.txt > $(ECO_DB)/eco_report.txt
+	  $(ECO_REGISTER_NAMES) $(ECO_REPORTS)/eco_route.txt $(ECO_REPORTS)/eco_timing_base.txt $(ECO_REPORTS)/eco_timing_eco.txt > $(ECO_DB)/eco_report.txt
 	@cat $(ECO_DB)/eco_report.txt
 
 eco-scan-shift:

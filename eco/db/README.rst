@@ -40,6 +40,7 @@ Line                               Meaning
 ``PORT pin INSTANCE PIN``          input: the net on that pin (a new net if none)
 ``PORT net NET``                   input: that net
 ``PORT drive INSTANCE PIN``        output: the pin leaves its net for the port's
+``REGISTER register NAME``         the module's register REGISTER is NAME once routed
 =================================  =================================================
 
 An output may drive several pins. A cell left driving nothing once its loads
@@ -120,25 +121,31 @@ Routing
 -------
 
 The changed nets lose their wires and the design is routed globally; every
-other net then loses its guides. With the other nets kept as regular nets,
-the detailed router took 18 minutes an iteration at 8 threads for 1,300
-changed nets, as long as in a full route. So every other net is held as a
+other net then loses its guides. Kept as regular nets with their wires
+(``ECO_ROUTE_HELD=0``), the other nets are checked by the detailed router with
+every rule and never moved, but each iteration of the router then visits the
+whole die: on the third run, 13.3 minutes of pin access, 41.5 minutes for the
+first iteration (5,176 violations) and 38.9 for the second (851) at 8
+threads, as in a full route. So by default every other net is held as a
 special net while the router runs: its wire is detached, its shapes (segments
 and vias from the database, patches from the start DEF by ``def_patches.py``,
 since OpenROAD's Tcl interface reads no patch) become special wires, and after
 the route the special wires go and the detached wire is put back, so that the
 held nets keep their 1.0 wires exactly. The access points that the 1.0 route
 left in the database are removed first: with them in place the router stopped
-with a segmentation fault while writing its own. An iteration then takes about
-four minutes.
+with a segmentation fault while writing its own. An iteration then takes 2 to
+10 minutes.
 
-The router checks a held wire only against the nets it routes, not against
-the cells: on run 8128b8f-eco2, 1.0 wires on M2 over new scan flip-flops,
-whose layouts have M2 and V1 obstructions, shorted in the layout (74 shorts
-in the sign-off's layout trace) while the router reported none. So the first
-attempt also routes every unchanged net with a wire shape or via on a layer
-on which a new cell has shapes above M1, within that cell's outline (404
-nets on that run's database).
+A held or kept wire is checked only against the nets being routed, not
+against the cells: on run 8128b8f-eco2, 1.0 wires on M2 over new scan
+flip-flops, whose layouts have M2 pins and M2 and V1 obstructions, shorted in
+the layout (74 shorts in the sign-off's layout trace, and most of the 251 M2
+shorts of its routing check, such as ``u_core/u_context_pipeline/_01303_``'s
+via23 on the M2 scan enable pin of a new flip-flop, net ``eco_net_6``) while
+the router reported none. So the first attempt also routes every unchanged
+net with a wire shape or via on a layer on which a new cell has shapes above
+M1, within that cell's outline (404 nets on that run's database, 349 on the
+third run's).
 
 Each attempt has at most 8 iterations and runs in a session of its own: a
 second ``detailed_route`` in one session keeps the router's first reading of
@@ -146,11 +153,11 @@ the design, and the guides of a net that the first call had seen held were
 then not connected (DRT-0218). Where violations are left, the next attempt
 routes the nets that they name and every net of at most 16 pins, clock nets
 aside, of the cells within two microns of each violation; routing the named
-nets alone among held neighbours left as many violations again. Where the
+nets alone among kept neighbours left as many violations again. Where the
 router stops on a pin without an access point (DRT-1231), the next attempt
 routes the nets of every cell within a micron of that pin's cell as well.
 An attempt that leaves work writes ``eco_4_route_part.odb``, its DEF (the
-patches of the held wires for the next attempt) and the list of nets; the
+patches of the wires, for a held next attempt) and the list of nets; the
 make recipe runs attempts until one writes ``eco_4_route.odb``, at most six.
 The last attempt repairs antennas, whose diodes' nets are one more attempt,
 and writes the stage's figures (minutes, attempts, nets rerouted,
@@ -167,6 +174,18 @@ short of ``ECO_VT_TARGET`` (25 ps at SS) to the SLVT master of the same
 footprint and pins, which needs no wire change; 1.0 cells are not touched.
 The swaps are written as ``eco_resize`` commands and applied in a session that
 never extracts, which fails if any swap would mark a net.
+
+Register names
+--------------
+
+The stages know the new cells by the prefix. The new registers, however, must
+pair with the registers of the changed RTL in the equivalence checks, so the
+bindings name each register of the new logic after its register in the RTL
+(``REGISTER register NAME``: the bit index and the synthesis suffix follow),
+the edit list writes the final name of each new flip-flop to
+``register_names.txt``, and the fill stage renames them once the database is
+routed; a name changes no shape. The edit list fails on a register of the new
+logic without a name and on a name that matches no register.
 
 Final report
 ------------

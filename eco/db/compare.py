@@ -82,8 +82,11 @@ def is_fill(master):
 
 
 def main():
-    base_def, eco_def, prefix, route_file = sys.argv[1:5]
-    timing_files = sys.argv[5:]
+    base_def, eco_def, prefix, names_file, route_file = sys.argv[1:6]
+    timing_files = sys.argv[6:]
+    # the new registers, named as in the changed RTL once routed
+    with open(names_file) as stream:
+        register_names = {line.split("\t")[1].strip() for line in stream if line.strip()}
     base_cells, base_nets = sections(base_def)
     eco_cells, eco_nets = sections(eco_def)
 
@@ -97,7 +100,7 @@ def main():
         kind = "fill" if is_fill(master) else "logic"
         if name not in base_cells:
             added[kind] += 1
-            if not name.startswith(prefix):
+            if not name.startswith(prefix) and name.replace("\\", "") not in register_names:
                 unprefixed.append(name)
             continue
         base_master, base_place = cell(base_cells[name])
@@ -132,7 +135,9 @@ def main():
         ("cells removed (fill)", removed["fill"]),
         ("cells moved", moved),
         ("cells resized", resized),
-        ("new cells without the prefix", len(unprefixed)),
+        ("new registers named as in the RTL",
+         sum(1 for name in eco_cells if name not in base_cells and name.replace("\\", "") in register_names)),
+        ("new cells without the prefix or an RTL name", len(unprefixed)),
         ("nets", len(eco_nets)),
         ("nets added", new_nets),
         ("nets removed", removed_nets),

@@ -3,6 +3,7 @@
 #   PORT pin INSTANCE PIN    input: the net on that pin (a new net if the pin has none)
 #   PORT net NET             input: that net
 #   PORT drive INSTANCE PIN  output: the pin leaves its net for the port's (a port may drive several)
+#   REGISTER register NAME   the module's register REGISTER (a bit or a bus) is NAME once routed
 # New cells and nets take the prefix. Flip-flops become their scan twins with SE and SI left open
 # for the scan stage, and cells that drive nothing once the pins are moved are swept.
 read_db $::env(ECO_BASE_ODB)
@@ -75,7 +76,9 @@ if {$module eq ""} {
   fail "no module in $::env(ECO_NETLIST)"
 }
 
-# bindings
+# bindings; REGISTER register NAME gives the registers of the module named REGISTER (one bit each
+# or a bus) the name NAME in the final database, that of the register in the changed RTL
+set register_names [dict create]
 set inputs [dict create]
 set drives [dict create]
 set stream [open $::env(ECO_BINDINGS)]
@@ -86,6 +89,10 @@ while {[gets $stream line] >= 0} {
   }
   set fields [split [regsub -all {\s+} $line " "]]
   lassign $fields port kind target pin
+  if {$kind eq "register" && [llength $fields] == 3} {
+    dict set register_names $port $target
+    continue
+  }
   if {![dict exists $directions $port]} {
     fail "bindings name $port, which $module does not have"
   }
@@ -267,4 +274,29 @@ while {[llength $pending]} {
 set stream [open $::env(ECO_EDITS) w]
 puts $stream [join $edits \n]
 close $stream
-utl::info FLW 992 "[llength $cells] cells of $module, [llength $edits] edits written to $::env(ECO_EDITS)"
+
+# the final names of the new registers, applied once the database is routed, since the stages
+# know the new cells by their prefix
+set renames {}
+set named [dict create]
+foreach cell $cells {
+  lassign $cell instance master_name
+  if {![regexp {^DFF} $master_name]} {
+    continue
+  }
+  if {![regexp {^\\?([A-Za-z_]\w*)(\[\d+\])?(\$\S*)?$} $instance -> base bit suffix] ||
+      ![dict exists $register_names $base]} {
+    fail "register $instance of $module has no name in the bindings"
+  }
+  dict set named $base 1
+  lappend renames "[new_name $instance]\t[dict get $register_names $base]$bit$suffix"
+}
+dict for {base -} $register_names {
+  if {![dict exists $named $base]} {
+    fail "the bindings name register $base, which $module does not have"
+  }
+}
+set stream [open $::env(ECO_REGISTER_NAMES) w]
+puts $stream [join $renames \n]
+close $stream
+utl::info FLW 992 "[llength $cells] cells of $module, [llength $edits] edits written to $::env(ECO_EDITS), [llength $renames] registers named"

@@ -1,12 +1,16 @@
 # One attempt of routing a set of nets again, in a session of its own: the set loses its wires,
-# the design is routed globally, every other net loses its guides and is held as it is, and the
-# detailed router routes the set. The first attempt takes the nets that the ECO changed. Where
-# violations are left, or the router stops on a pin without an access point, the attempt writes
-# the nets for the next one and its database (eco_4_route_part.odb); the make recipe then runs
-# the next attempt in a new session, since the detailed router keeps its reading of the design
-# from one call to the next in a session, and a net that an earlier call saw held then had guides
-# that it found not connected (DRT-0218). The last attempt repairs antennas (their diodes' nets
-# are a further attempt) and writes eco_4_route.odb with the figures of the whole stage.
+# the design is routed globally, every other net loses its guides and is held as it is (as a
+# special net, see held_wires.tcl), and the detailed router routes the set. ECO_ROUTE_HELD=0
+# keeps the other nets regular with their wires instead, which the router checks with every
+# rule, but each of its iterations then visits the whole die (41.5 and 38.9 minutes for the
+# first two at 8 threads, against 3 to 10 with the nets held). The first attempt takes the nets
+# that the ECO changed. Where violations are left, or the router stops on a pin without an
+# access point, the attempt writes the nets for the next one and its database
+# (eco_4_route_part.odb); the make recipe then runs the next attempt in a new session, since the
+# detailed router keeps its reading of the design from one call to the next in a session, and a
+# net that an earlier call saw held then had guides that it found not connected (DRT-0218). The
+# last attempt repairs antennas (their diodes' nets are a further attempt) and writes
+# eco_4_route.odb with the figures of the whole stage.
 set attempt $::env(ECO_ROUTE_ATTEMPT)
 set results $::env(RESULTS_DIR)
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -199,7 +203,10 @@ proc violation_count {report} {
   return $count
 }
 
-set held [eco_hold_wires $now [eco_read_patches $patches_file]]
+set held {}
+if {$::env(ECO_ROUTE_HELD)} {
+  set held [eco_hold_wires $now [eco_read_patches $patches_file]]
+}
 file delete -force $report
 set start [clock milliseconds]
 utl::teeStringBegin

@@ -18,6 +18,23 @@ MACRO_4 = "u_core/u_context_ram/g_bank\\[4\\].u_macro"
 MACRO_6 = "u_core/u_context_ram/g_bank\\[6\\].u_macro"
 
 
+# the registers of dem_lock_delta and their names in the patched RTL, which the equivalence checks pair
+REGISTER_NAMES = [
+    ("track_held", "u_core/u_error_detectors/track_held"),
+    ("new_track_count", "u_core/u_error_detectors/new_track_count"),
+    ("timing_low", "u_core/u_error_detectors/timing_low"),
+    ("track_count", "u_core/u_context_pipeline/detector_track_count"),
+    ("shadow_low", "u_core/u_context_pipeline/shadow_low"),
+    ("built_held", "u_core/u_context_pipeline/book_built_held"),
+    ("shadow_line", "u_core/u_context_pipeline/shadow_line"),
+    ("shadow_follows", "u_core/u_context_pipeline/shadow_follows"),
+    ("shadow_held", "u_core/u_context_pipeline/shadow_held"),
+    ("shadow_high", "u_core/u_context_pipeline/shadow_high"),
+    ("shadow_high_next", "u_core/u_context_pipeline/shadow_high_next"),
+    ("track_count_next", "u_core/u_context_pipeline/track_count_next"),
+    ("integral_shift", "u_core/u_context_pipeline/integral_line"),
+]
+
 MASTERS = {}
 
 
@@ -126,11 +143,13 @@ def main(path, bindings, sources_file):
     drive("timing_low", port_loads(modules, LOOP_FILTERS, "timing_error[0]"), register(modules, DETECTOR, "phase_error[0]"))
     drive("retry_next", [f"{register(modules, DETECTOR, 'retry')} D"])
 
-    # context pipeline; build_at bits 16 and 18 are the records' build flags of cycles 21 and 22
+    # context pipeline. build_at keeps its declared indices, and one flip-flop serves the two cycles
+    # of a record stage under the even one: build_at[20] is the build flag of cycle 21 (the first
+    # read of macro 6's book word) and build_at[22] that of cycle 22 (the second)
     read("pipeline_clk", PIPELINE, "lock_line[3]", "CLK")
     read("phase_n", SCHEDULER, "phase")
-    read("build_first_n", PIPELINE, "build_at[16]")
-    read("build_second_n", PIPELINE, "build_at[18]")
+    read("build_first_n", PIPELINE, "build_at[20]")
+    read("build_second_n", PIPELINE, "build_at[22]")
     for bit in range(7):
         read(f"lock_count_n[{bit}]", PIPELINE, f"detector_lock_count[{bit}]")
     read("locked_read_n", PIPELINE, "detector_locked")
@@ -163,6 +182,9 @@ def main(path, bindings, sources_file):
         drive(f"integral_shift[{bit}]", port_loads(modules, LOOP_FILTERS, f"loop_gain[{12 + bit}]"),
               register(modules, REGISTERS, f"cfg_loop_gain[{12 + bit}]"))
     drive("proportional_on", port_loads(modules, LOOP_FILTERS, "lock_count[4]"), register(modules, PIPELINE, "lock_line[0]"))
+    # each register of the delta takes the name of its register in the patched RTL
+    for delta_name, rtl_name in REGISTER_NAMES:
+        lines.append(f"{delta_name} register {rtl_name}")
     Path(bindings).write_text("\n".join(lines) + "\n")
     Path(sources_file).write_text("\n".join(sources) + "\n")
 

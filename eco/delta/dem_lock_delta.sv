@@ -1,5 +1,5 @@
 // gate-level change from release 1.0 to 1.1 of the lock detector, as new logic between existing nets of the
-// 1.0 database; eco/delta/bindings.tcl names the net or pins behind each port
+// 1.0 database; eco/delta/bindings.py names the net or pins behind each port
 module dem_lock_delta (
   // detector, on its own clock leaf
   input  logic        detector_clk,

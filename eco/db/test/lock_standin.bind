@@ -19,3 +19,8 @@ ram_q[0] pin u_core/u_context_ram/g_bank\[6\].u_macro rdata_out[32]
 ram_q[1] pin u_core/u_context_ram/g_bank\[6\].u_macro rdata_out[33]
 ram_d[0] drive u_core/u_context_ram/g_bank\[6\].u_macro wdata_in[32]
 ram_d[1] drive u_core/u_context_ram/g_bank\[6\].u_macro wdata_in[33]
+# the registers take names as a change of the RTL would give them
+u_track_0 register u_core/u_error_detectors/standin_track[0]
+u_track_1 register u_core/u_error_detectors/standin_track[1]
+u_track_2 register u_core/u_context_pipeline/standin_track[2]
+u_track_3 register u_core/u_context_pipeline/standin_track[3]
