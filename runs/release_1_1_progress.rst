@@ -423,3 +423,37 @@ via23 stands on the M2 scan enable pin of a new scan flip-flop that
 the scan enable pin of another. Both are held wires over new cells' shapes
 above M1, the cause mended before this run, and not a fault of the held
 shapes.
+
+ECO stage, third run: held routing (run 57395ad-eco3)
+=====================================================
+
+The routing stage then ran held, on a copy of the third run's build (the
+same edit list, placement and repairs), 8 threads, with the rest of the
+machine mostly idle after its first attempt. Every attempt runs the
+router's pin access again for the whole design, since the held nets' access
+points are removed:
+
+::
+
+   attempt 0: 1754 nets   2769. 805. 785. 203. 133. 108. 87. 67. 67.   30.8 min
+   attempt 1: 4141 nets   2500. 660. 532. 131. 48. 28. 27. 21. 16.    29.1 min
+   attempt 2:  721 nets    904. 381. 377. 120. 63. 28. 19. 17. 17.    14.6 min
+   attempt 3:  385 nets    940. 512. 446. 328. 223. 190. 117. 108.    stopped
+   (violations after each iteration; minutes of the iterations, each attempt's pin access
+   of 8.5 to 8.7 minutes aside; 101.0 minutes of detailed routing in all)
+
+With the window rule in force from the first attempt, each attempt routed
+the small nets of every cell within 2 um of each violation from scratch and
+so made hundreds of new violations; the last 16 or 17 sat in one crowded
+patch of the loop filters near (212, 67.5) um, where 25 new cells stand
+among the 1.0 cells. The fourth attempt was going the wrong way, so it was
+stopped, and ``make eco-route-finish ECO_ROUTE_ATTEMPT=3`` took the third
+attempt's database as the stage's result:
+
+::
+
+   [INFO FLW-0996] detailed route 101.0 min in 3 attempts; 3547 of 74389 nets rerouted (1405 changed, 3526 more named by violations, pins without access or diodes, 0 others); 17 violations left
+
+(The figure printed "4 attempts" on this run; the finish step no longer
+counts itself.) The 17 violations left are 4 shorts, 11 end-of-line and 2
+spacing errors, all in that patch.

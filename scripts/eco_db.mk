@@ -25,7 +25,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 	ECO_VT_SWAPS=$(abspath $(ECO_VT_SWAPS)) ECO_VT_TARGET=$(ECO_VT_TARGET) ECO_ROUTE_HELD=$(ECO_ROUTE_HELD)
 eco_run = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: eco-db eco-db-report eco-scan-shift FORCE
+.PHONY: eco-db eco-db-report eco-scan-shift eco-route-finish FORCE
 
 # a stage runs again when the content of its own inputs changed (the stamp), or when the stage
 # before it wrote a new database
@@ -85,6 +85,12 @@ $(ECO_RESULTS)/eco_4_route.odb: $(ECO_DB)/stamps/route $(ECO_RESULTS)/eco_3_repa
 	  if [ ! -f $(ECO_RESULTS)/eco_route_next.txt ]; then echo "eco-db: route attempt $$attempt wrote nothing"; exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
+
+# the routing stage's result from the database that attempt ECO_ROUTE_ATTEMPT - 1 left, with its
+# violations, when the attempts are stopped by hand
+eco-route-finish:
+	@test -n "$(ECO_ROUTE_ATTEMPT)" || { echo "eco-route-finish: give ECO_ROUTE_ATTEMPT, the attempt after the last"; exit 1; }
+	$(call eco_run,route,eco_4_route_finish) ECO_ROUTE_ATTEMPT=$(ECO_ROUTE_ATTEMPT) ECO_ROUTE_FINISH=1
 
 # threshold swaps of new cells on the routed database, chosen on extracted parasitics in one
 # session and applied in another

@@ -161,7 +161,10 @@ patches of the wires, for a held next attempt) and the list of nets; the
 make recipe runs attempts until one writes ``eco_4_route.odb``, at most six.
 The last attempt repairs antennas, whose diodes' nets are one more attempt,
 and writes the stage's figures (minutes, attempts, nets rerouted,
-violations left) to ``eco_route.txt`` among the reports.
+violations left) to ``eco_route.txt`` among the reports. ``make eco-route-finish
+ECO_ROUTE_ATTEMPT=N``, after the attempts were stopped by hand, takes the
+database that attempt N - 1 left, with its violations, as the stage's result
+and writes the same figures; the make recipe's own attempts never need it.
 
 Threshold swaps
 ---------------

@@ -24,6 +24,16 @@ source $::env(ECO_SCRIPTS)/placing.tcl
 source $::env(ECO_SCRIPTS)/held_wires.tcl
 set block [ord::get_db_block]
 set max_attempts 6
+# ECO_ROUTE_FINISH=1 routes nothing: it takes the database that the last attempt left
+# (eco_4_route_part.odb) with that attempt's violations and writes the stage's result and figures,
+# as the last attempt would (make eco-route-finish)
+set finish [expr {[info exists ::env(ECO_ROUTE_FINISH)] && $::env(ECO_ROUTE_FINISH)}]
+if {$finish} {
+  if {$attempt == 0} {
+    utl::error FLW 952 "no attempt to finish"
+  }
+  set max_attempts [expr {$attempt + 1}]
+}
 
 # the size of a net's wire encoding; getLength gives no number in Tcl
 proc wire_signature {net} {
@@ -89,7 +99,8 @@ if {$attempt == 0} {
   set patches_file $results/eco_0_base.patches
   set antenna_rounds 0
 } else {
-  set now [read_names $results/eco_route_next.txt]
+  # the attempt before wrote the nets for this one, unless it was the last
+  set now [expr {$finish ? [dict create] : [read_names $results/eco_route_next.txt]}]
   set routed [read_names $results/eco_route_routed.txt]
   set stream [open $results/eco_route_state.txt]
   lassign [split [string trim [read $stream]] " "] minutes antenna_rounds
@@ -112,42 +123,6 @@ proc next_attempt {next reason} {
   utl::warn FLW 989 "$reason; the [dict size $next] nets named are routed in the next attempt"
   exit 0
 }
-
-# The detailed router routes every net that has guides, wires or not: with the 1.0 guides kept on
-# the other nets, its track assignment took every net, as in a full route. In a fresh session
-# global_route -start_incremental holds no routes, and -end_incremental then gave no guide to a
-# changed net, so the whole design is routed globally and only the nets to route keep guides.
-dict for {name -} $now {
-  destroy_wire [$block findNet $name]
-}
-set routed [dict merge $routed $now]
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $now [$net getName]]} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  incr cleared
-}
-utl::info FLW 999 "attempt $attempt: [dict size $now] nets to route; $cleared others keep their wires and lose their guides"
-
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-# Each attempt gets at most 8 iterations: what is left after them is mostly shorts between a routed
-# and a held net, which no later iteration mends while the held net stays; the next attempt routes
-# that net as well. (Trial: 2,373 violations after the first iteration, 227 after the ninth, 185
-# after the thirteenth, at two and a half minutes an iteration.)
-set report $::env(REPORTS_DIR)/eco_route_drc_$attempt.rpt
-lappend arguments -droute_end_iter 8 -output_drc $report -output_maze $results/eco_maze.log -verbose 1 \
-  -drc_report_iter_step 5
 
 # A pin without an access point (DRT-1231) can stop the router on a net that was not changed, as
 # the kept wires around it leave the pin no way in; the nets of every cell within a micron of that
@@ -203,30 +178,72 @@ proc violation_count {report} {
   return $count
 }
 
-set held {}
-if {$::env(ECO_ROUTE_HELD)} {
-  set held [eco_hold_wires $now [eco_read_patches $patches_file]]
-}
-file delete -force $report
-set start [clock milliseconds]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$arguments} message]
-set output [utl::teeStringEnd]
-set minutes [expr {$minutes + ([clock milliseconds] - $start) / 60000.0}]
-eco_release_wires $held
+if {!$finish} {
+  # The detailed router routes every net that has guides, wires or not: with the 1.0 guides kept on
+  # the other nets, its track assignment took every net, as in a full route. In a fresh session
+  # global_route -start_incremental holds no routes, and -end_incremental then gave no guide to a
+  # changed net, so the whole design is routed globally and only the nets to route keep guides.
+  dict for {name -} $now {
+    destroy_wire [$block findNet $name]
+  }
+  set routed [dict merge $routed $now]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $now [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    incr cleared
+  }
+  utl::info FLW 999 "attempt $attempt: [dict size $now] nets to route; $cleared others keep their wires and lose their guides"
 
-if {$failed} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempt + 1 >= $max_attempts || ![llength $pins]} {
-    error $message
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  # Each attempt gets at most 8 iterations: what is left after them is mostly shorts between a routed
+  # and a held net, which no later iteration mends while the held net stays; the next attempt routes
+  # that net as well. (Trial: 2,373 violations after the first iteration, 227 after the ninth, 185
+  # after the thirteenth, at two and a half minutes an iteration.)
+  set report $::env(REPORTS_DIR)/eco_route_drc_$attempt.rpt
+  lappend arguments -droute_end_iter 8 -output_drc $report -output_maze $results/eco_maze.log -verbose 1 \
+    -drc_report_iter_step 5
+
+  set held {}
+  if {$::env(ECO_ROUTE_HELD)} {
+    set held [eco_hold_wires $now [eco_read_patches $patches_file]]
   }
-  set next $now
-  foreach {- pin} $pins {
-    set next [dict merge $next [access_window_nets [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+  file delete -force $report
+  set start [clock milliseconds]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  set minutes [expr {$minutes + ([clock milliseconds] - $start) / 60000.0}]
+  eco_release_wires $held
+
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt + 1 >= $max_attempts || ![llength $pins]} {
+      error $message
+    }
+    set next $now
+    foreach {- pin} $pins {
+      set next [dict merge $next [access_window_nets [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    }
+    next_attempt $next "detailed route stopped without an access point to [join [lmap {- pin} $pins {set pin}] {, }]"
   }
-  next_attempt $next "detailed route stopped without an access point to [join [lmap {- pin} $pins {set pin}] {, }]"
+  set violations [violation_count $report]
+} else {
+  set report $::env(REPORTS_DIR)/eco_route_drc_[expr {$attempt - 1}].rpt
+  set violations [violation_count $report]
+  utl::warn FLW 951 "attempt $attempt routes nothing: the database of attempt [expr {$attempt - 1}] is the result, with its $violations violations"
 }
-set violations [violation_count $report]
 # the nets of every cell within two microns of a violation
 proc violation_window_nets {report} {
   set block [ord::get_db_block]
@@ -335,10 +352,10 @@ foreach net [$block getNets] {
 }
 set freed [expr {[dict size $routed] - [dict size $touched]}]
 utl::info FLW 996 [format "detailed route %.1f min in %d attempts; %d of %d nets rerouted (%d changed, %d more named by violations, pins without access or diodes, %d others); %d violations left" \
-  $minutes [expr {$attempt + 1}] $rerouted $nets [dict size $touched] $freed $others $violations]
+  $minutes [expr {$attempt + 1 - $finish}] $rerouted $nets [dict size $touched] $freed $others $violations]
 set stream [open $::env(REPORTS_DIR)/eco_route.txt w]
 puts $stream [format "detailed_route_minutes %.1f\nroute_attempts %d\nnets_rerouted %d\nnets %d\nnets_changed %d\nnets_routed_more %d\nnets_others_rerouted %d\nantenna_rounds %d\nroute_violations %d" \
-  $minutes [expr {$attempt + 1}] $rerouted $nets [dict size $touched] $freed $others $antenna_rounds $violations]
+  $minutes [expr {$attempt + 1 - $finish}] $rerouted $nets [dict size $touched] $freed $others $antenna_rounds $violations]
 close $stream
 
 if {![design_is_routed]} {
