@@ -457,3 +457,87 @@ attempt's database as the stage's result:
 (The figure printed "4 attempts" on this run; the finish step no longer
 counts itself.) The 17 violations left are 4 shorts, 11 end-of-line and 2
 spacing errors, all in that patch.
+
+Vt swaps, fill and final report of run 57395ad-eco3:
+
+::
+
+   [INFO FLW-0957] before: setup 11.7 ps at SS, hold 3.0 ps at FF
+   [INFO FLW-0956] round 1: 3 paths under 25 ps (0 with no new cell left to swap), 18 cells swapped; setup 38.2 ps
+   [INFO FLW-0942] 138 new registers named as in the changed RTL
+   [INFO FLW-0950] final fast min wns -0.6 ps, tns -0.6 ps
+   eco setup wns overall 50.3, touched 69.7; eco hold wns overall -0.6, touched -0.6 (1 path)
+   cells added (logic) 1120, (fill) 1020; removed (logic) 54, (fill) 1391; moved 0; resized 0
+   nets rerouted (new nets included) 3873
+
+The hold miss is the scan hop from the new register
+``u_core/u_error_detectors/new_track_count[6]`` into the 1.0 flip-flop
+``g_traceback[0].u_traceback/trace_state[3]``, which the repair had left at
+17.0 ps on placement parasitics; four other new hops stand at 2.2 to 5.4 ps
+after routing. The stage repairs hold only before routing.
+
+Sign-off of run 57395ad-eco3
+----------------------------
+
+``signoff run signoff/dem_eco.toml -j 10`` on that database, with the
+[frozen] table and goals generated from its report (commit ad1729b), 24
+minutes:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  bench, coverage, mutants, crossings, clocks, constrained, exceptions, sdc, corners,
+         design, macros, placement, size, grid, structure, lock
+   FAIL  parasitics   381 of 74287 loaded nets have no or partial parasitics: clknet_leaf_138_clk_core_regs, ...
+   ERROR power, ir    the parasitics do not fit the layout (instance u_core/u_error_detectors/new_track_count\[3\]$_DFF_P_:CLK not found)
+   FAIL  slack        hold/func/FF and hold/shift/FF: -0.000616 ns, new_track_count[6] to g_traceback[0].u_traceback/trace_state[3]/SI
+   FAIL  electrical   slew/func/FF, slew/shift/FF: 19 pins over; worst u_registers/_4553_/A 0.329 ns (at most 0.32)
+   FAIL  frozen       1 frozen.except names that match no change: eco_*
+   FAIL  lvs          3 shorts: eco_net_35 to u_core/u_loop_filters/_0001_ to u_core/u_loop_filters/net9920, eco__0437_ to u_core/u_loop_filters/_1092_, eco__0087_ to eco__0088_
+   FAIL  routing      Corner_Spacing M2 95, M3 289, M4 2; Lef58EolKeepOut M2 6, M4 3; Lef58SpacingEndOfLine M2 2; Metal_Spacing M3 1; CutSpacingTable V3 1; ...
+   FAIL  drc          M2.S.6 32, M3.S.6 97 (corner-to-corner spacing)
+   FAIL  goals        nets_rerouted: 4015 (at most 3927)
+   ERROR record       runs/signoff.csv has no row for dem_eco
+   SIGNOFF FAIL dem_eco (not signed off): 19 passed
+   figures: setup_slack_ns=0.050269 hold_slack_ns=-0.000616 cell_area_um2=9602.7
+
+The change is now right in function: the final netlist is proved equal to
+the patched RTL and to its synthesis, register by register, and passes the
+bench at gate level. What failed, and what was done:
+
+- parasitics, power, ir: the new registers' names held bare brackets
+  (``track_held[0]$_DFFE_PN_``), where the flow's registers have them escaped
+  in the database; the extraction then read the index as a bus bit. With the
+  names escaped (the edit list now writes them so) the same database passes
+  the parasitics check, 3 of 3 (``signoff run`` of a copy of the
+  configuration on the renamed database, ``--only parasitics``).
+- frozen: with the registers renamed, ``eco_*`` matches no change of a kept
+  kind (added cells that are no clock-tree sinks are no change there); the
+  generator now lists the registers by their RTL names with a wildcard for
+  the bit and leaves ``eco_*`` out.
+- slack and electrical: the scan hop above misses hold by 0.6 ps at FF, and
+  19 pins of the probe register's read mux miss the 320 ps slew limit by up
+  to 9 ps at FF, on nets that the new logic drives; both arise after
+  routing, and the stage has no repair after routing yet. Open.
+- lvs, routing, drc: the three shorts are the crowded patch's violations
+  that the router left. The corner-to-corner spacing errors (384 at the
+  routing check, 129 in the windows that the deck ran) lie between a wire
+  that the stage routed and a held one, also between two 1.0 nets of which
+  the window rule rerouted one: the router does not check corner spacing
+  against held wires. Open: the held routing needs a check or a rule for
+  it, or the unchanged nets kept regular (ten times the time).
+- goals: sign-off counts 4,015 nets rerouted against the stage's 3,873 with
+  the 54 removed nets; the difference of 88 is not explained. Open.
+
+Timing excerpts
+---------------
+
+``runs/timing_excerpts_1_0.rst`` holds the worst paths of release 1.0's
+database (run c128844-a; setup at SS, hold at FF, three a group), marking
+the paths through the 1,405 nets that the third run's edits, placement,
+scan stitch and repairs changed (214 of them exist in 1.0). The excerpt of
+the ECO database waits for a run whose new registers carry escaped names:
+on run 57395ad-eco3 the flow's own parasitics missed the nets of the 138
+new registers, so its figures on the changed paths would mislead.

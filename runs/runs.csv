@@ -18,3 +18,4 @@ c128844-a,gds; sign-off; own checks (fresh clone of release 1.0 inputs on a new 
 ffdb94b-eco1,ECO trial on c128844-a; edits; placement; repair choice (not routed),,,,,,
 8128b8f-eco2,ECO second run on c128844-a; routed clean; fill; final report (setup fails on 4 new paths),-0.0175,-0.0285,0.0051,0,0,
 8128b8f-eco2b,threshold swaps of 27 new cells on the routed database; fill; final report,0.0377,0.000,0.0051,0,0,
+57395ad-eco3,ECO third run on c128844-a; bindings mended; held routing stopped after 3 attempts (17 violations); vt swaps; fill; final report,0.0503,0.000,-0.0006,0,17,9602.7

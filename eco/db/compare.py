@@ -86,7 +86,7 @@ def main():
     timing_files = sys.argv[6:]
     # the new registers, named as in the changed RTL once routed
     with open(names_file) as stream:
-        register_names = {line.split("\t")[1].strip() for line in stream if line.strip()}
+        register_names = {line.split("\t")[1].strip().replace("\\", "") for line in stream if line.strip()}
     base_cells, base_nets = sections(base_def)
     eco_cells, eco_nets = sections(eco_def)
 

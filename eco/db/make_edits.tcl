@@ -289,7 +289,10 @@ foreach cell $cells {
     fail "register $instance of $module has no name in the bindings"
   }
   dict set named $base 1
-  lappend renames "[new_name $instance]\t[dict get $register_names $base]$bit$suffix"
+  # the database escapes a bit index in an instance's name, as the flow's own registers have it;
+  # unescaped, the index read as a bus bit in the parasitics (run 57395ad-eco3: 381 nets on the
+  # new registers without parasitics at sign-off)
+  lappend renames "[new_name $instance]\t[dict get $register_names $base][string map {\[ \\\[ \] \\\]} $bit]$suffix"
 }
 dict for {base -} $register_names {
   if {![dict exists $named $base]} {

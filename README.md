@@ -103,38 +103,30 @@ lock_slip, in `[[extra_bench]]` of `signoff/dem_eco.toml`) pass bit for bit;
 coverage is 99.6% of lines and 98.8% of branches, and 28 of 30 and 17 of 20
 mutants are caught (`runs/mutants.rst`).
 
-Open: the ECO stage (second run 8128b8f-eco2 on run c128844-a's database,
-`runs/release_1_1_progress.rst`) now gives each new register a clock leaf
-and chain place next to a 1.0 flip-flop after placement (138 registers on 36
-leaves; the chains that pass there grow to at most 983 flip-flops against
-936, so 1.0's balance rule no longer holds), and its repair reaches the 1.0
-margins on the changed paths on placement parasitics (setup +50.6 ps at SS,
-hold +17.0 ps at FF). Its routing holds the 73,000 unchanged nets as special
-nets, which cut an iteration of the detailed router from 18.9 to about four
-minutes at 8 threads; it routed clean in three attempts, 61.7 minutes of
-detailed routing, with new wires on 1,868 of 74,408 nets and the 1.0 wires
-on all others, and no 1.0 cell moved. On the final database (extracted,
-flow's report) setup had failed by 17.5 ps at SS on four paths from the new
-timing shadow through its adder into macro 4, which the estimate had put at
-+50.6 ps; a threshold swap step on the routed database (27 new cells to SLVT
-of the same footprint, no wire change) brought the design to +37.7 ps at SS,
-with hold +5.1 ps overall (a 1.0 path) and +13.6 ps on the changed paths.
-`signoff/dem_eco.toml` has its [frozen] table and goals, generated from this
-run's report by `eco/goals.py`. Its sign-off on this database passed slack
-(36 of 36), the crossings, power, drop, bench and coverage checks, and
-failed frozen (a stale except entry, mended), lvs (74 shorts where 1.0 wires
-held as obstacles cross new scan flip-flops' M2 shapes; the routing stage
-now routes those 404 nets too, not yet run) and rtl and equiv (the new
-registers keep the delta's names and pair with no register of the RTL or its
-synthesis; open), routing (shorts and spacing errors between new and held
-wires that the router did not report; open), and gatesim: the edited netlist
-fails eight of the twelve bench runs on channels 2 and 3 (lock_loss retries
-12 times against 4), so it differs from the patched RTL in function; not yet
-localised. DRC fails on corner-to-corner spacing of M2 and M3 in the changed
-area (87), with the routing check. Verdict of that run: SIGNOFF FAIL
-dem_eco, 21 passed, setup +37.7 ps and hold +9.7 ps. The own checks pass on
-it, scan shift included. The clean `make signoff` of both releases has not
-run. There is no tag v1.1.
+Open: the ECO stage's third run (57395ad-eco3 on run c128844-a's database,
+`runs/release_1_1_progress.rst`) is right in function but not clean in
+layout. The second run's netlist had failed the bench on channels 2 and 3:
+the new logic took the build flags of the record stage two slots later
+(`build_at[16]` and `[18]` are the flags of cycles 16 and 18, not of 21 and
+22), found by simulating the patched RTL and the edited netlist side by side
+and comparing the macro writes. With the flags mended and the 138 new
+registers named as in the patched RTL, sign-off on the third run's database
+passes equiv and rtl (6 of 6 each: the netlist proved equal register by
+register) and gatesim (24 of 24), with bench, coverage, mutants, crossings,
+clocks and setup (+50.3 ps at SS). It fails: parasitics, power and ir (the
+new registers' names held bare brackets, which the extraction read as bus
+bits; mended in the edit list and checked on that database), frozen (a stale
+`eco_*` entry; mended), hold by 0.6 ps at FF on one new scan hop and slew by
+9 ps on 19 pins that new logic drives (the stage has no repair after
+routing yet), routing, drc and lvs (corner-to-corner spacing between wires
+that the stage routed and held ones, which the router does not check, 384
+at the routing check, and 3 shorts in one crowded patch that three routing
+attempts left), and nets_rerouted (4,015 counted against the stage's 3,927).
+Its routing holds the unchanged nets as special nets: 101 minutes of
+detailed routing at 8 threads in three attempts, with new wires on 3,547 of
+74,389 nets; kept as regular nets, each iteration took 40 minutes (run
+stopped). Verdict of that run: SIGNOFF FAIL dem_eco, 19 passed. The clean
+`make signoff` of both releases has not run. There is no tag v1.1.
 
 ## Tools
 
@@ -249,9 +241,14 @@ utilization (`utilization`). On run f668755-a every one of them passes.
 - Only ACS_UNITS = 8 is built; an assertion rejects 4.
 - Release 1.1's ECO stitches each new register next to a 1.0 flip-flop of a
   nearby clock leaf, so only the chains that pass near the change take them:
-  on run 8128b8f-eco2 the longest chain has 983 flip-flops against 936 in
+  on run 57395ad-eco3 the longest chain has 981 flip-flops against 936 in
   1.0 (5% more shift cycles), and 1.0's rule of one eighth of each domain a
   chain no longer holds.
+- The ECO's held routing is not checked by the router for corner-to-corner
+  spacing against the held wires (run 57395ad-eco3: 384 such errors at
+  sign-off), and its window rule reroutes 1.0 nets around each violation
+  from scratch, so the routed set grows with every attempt (3,547 nets with
+  new wires on that run against 1,405 changed).
 - The ECO routing removes the access points that the 1.0 route stored in the
   database, since the router stopped with a segmentation fault while writing
   its own over them; the router computes them again for the pins it routes,
