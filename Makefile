@@ -132,7 +132,8 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-delta && \
 	$(MAKE) --no-print-directory eco-db ECO_NETLIST=build/eco/delta/dem_lock_delta.v ECO_BINDINGS=build/eco/delta/bindings.txt || status=1; \
 	signoff run signoff/dem_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN=build/own_eco OWN_ODB=build/eco/flow/results/asap7/dem/eco/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN=build/own_eco OWN_ODB=build/eco/flow/results/asap7/dem/eco/6_final.odb \
+	  OWN_STAGES=$(RESULTS) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/eco/flow/results/asap7/dem/eco || status=1; \
 	$(MAKE) --no-print-directory handoff-compare COMPARE_FIRST=build/handoff_1.0 COMPARE_SECOND=build/handoff || status=1; \
 	exit $$status

@@ -409,10 +409,13 @@ cells' shapes above M1, and their nets):
    iteration 1:  851 violations                          38.9 min   peak 24.7 GB
 
 Each iteration of the detailed router took as long as in a full route, since
-it still visits the whole die, and at that pace the stage would not have
-finished in this session; the run was stopped in its third iteration. The
-stage keeps it as an option (``ECO_ROUTE_HELD=0``); held routing is the
-default again.
+it still visits the whole die. In the third iteration the router stopped on
+a pin without an access point (DRT-1231 on
+``u_core/u_context_pipeline/loop_line[402]$_DFFE_PP_/SE``, as in the stage's
+trial), and the second attempt (1,829 nets) was stopped by hand during its
+pin access: at that pace the stage would not have finished in this
+session. The stage keeps the mode as an option (``ECO_ROUTE_HELD=0``); held
+routing is the default again.
 
 The signoff errors of run 8128b8f-eco2 that had looked unexplained were read
 again on its database. At the short of ``eco_net_6`` against
@@ -541,3 +544,17 @@ scan stitch and repairs changed (214 of them exist in 1.0). The excerpt of
 the ECO database waits for a run whose new registers carry escaped names:
 on run 57395ad-eco3 the flow's own parasitics missed the nets of the 138
 new registers, so its figures on the changed paths would mislead.
+
+Own checks of run 57395ad-eco3 (``make own-checks`` on its database, the
+flow's SPEF, which lacks the new registers' nets as above): scan shift
+(8 chains shift 7,611 flip-flops as stitched, lengths 932 to 981),
+four-state reset, clock insertion (SS clk_core 302.5 ps), skew (54.0, 59.5
+and 66.7 ps at SS, TT and FF), macro hold (+39.1, +23.1 and +17.0 ps) and
+setup (+85.0 ps), hold buffers (3.50% of cell area) and utilization (55.7%)
+pass. The SLVT share passes (1.2% of cells); its origin item failed again,
+since it looks for the stage databases beside the checked one and the ECO
+database has none: the check now takes them from ``OWN_STAGES`` (the 1.0
+results for the ECO database, as ``make signoff`` gives it), and so passed
+on the same database; its 35 SLVT cells that were SLVT in no 1.0 stage
+database, the ECO's 18 threshold swaps among them, count with the final
+stage.

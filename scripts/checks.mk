@@ -5,11 +5,13 @@ OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_PLACED_ODB ?= $(OWN_RESULTS)/3_place.odb
 OWN_SDC ?= constraints/dem.sdc
 OWN_MODE ?= func
+# where the stage databases of OWN_ODB lie, if not beside it
+OWN_STAGES ?=
 OWN_CHECKS := scan-shift reset-x clock-tree hold-buffers utilization slvt-share
 OWN_REPORTS := $(foreach check,$(OWN_CHECKS),$(OWN)/$(subst -,_,$(check)).rpt)
 
 OWN_ENV = OWN_DIR=$(CURDIR)/$(OWN) OWN_ODB=$(abspath $(OWN_ODB)) OWN_PLACED_ODB=$(abspath $(OWN_PLACED_ODB)) \
-	OWN_SDC=$(abspath $(OWN_SDC)) DEM_MODE=$(OWN_MODE)
+	OWN_SDC=$(abspath $(OWN_SDC)) DEM_MODE=$(OWN_MODE) OWN_STAGES=$(if $(OWN_STAGES),$(abspath $(OWN_STAGES)))
 OWN_OPENROAD = $(OWN_ENV) openroad -no_init -exit -no_splash
 OWN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(OWN)/flow NUM_CORES=4 $(OWN_ENV) run

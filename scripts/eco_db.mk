@@ -49,15 +49,13 @@ $(eval $(call eco_stamp,fill,$(ECO_COMMON) $(ECO_SCRIPTS)/fill.tcl))
 $(eval $(call eco_stamp,final,flow/config.mk $(wildcard flow/scripts/*.tcl)))
 
 # the 1.0 database as the start; the final report's SLVT swaps are already in it, so the ECO's
-# final report is given an empty swap list. The 1.0 synthesized database goes beside it, where
-# the own check of the SLVT share looks for the origin of each SLVT cell.
+# final report is given an empty swap list
 $(ECO_RESULTS)/eco_0_base.odb: $(ECO_DB)/stamps/base
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_0_base.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_0_base.sdc
 	cp $(ECO_BASE)/6_final.def $(ECO_RESULTS)/eco_0_base.def
 	cp $(ECO_BASE)/6_final.spef $(ECO_RESULTS)/eco_0_base.spef
-	cp $(ECO_BASE)/1_synth.odb $(ECO_RESULTS)/1_synth.odb
 
 $(ECO_EDITS): $(ECO_DB)/stamps/edits $(ECO_RESULTS)/eco_0_base.odb
 	$(ECO_ORFS) ECO_BASE_ODB=$(abspath $(ECO_RESULTS))/eco_0_base.odb ECO_NETLIST=$(CURDIR)/$(ECO_NETLIST) \

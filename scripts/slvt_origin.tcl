@@ -125,7 +125,7 @@ proc origin_table {final_block results out_file} {
   foreach {stem stage} $::stage_files {
     set file $results/$stem.odb
     if {![file exists $file]} {
-      report_line 0 "no stage database $stem.odb beside [file tail $::env(OWN_ODB)], so the SLVT cells have no origin"
+      report_line 0 "no stage database $stem.odb in $results, so the SLVT cells have no origin"
       return
     }
     set stages [linsert $stages 0 [list $stage [stage_masters $file]]]

@@ -29,5 +29,11 @@ set share [expr {100.0 * $slvt / $cells}]
 report_line [expr {$share <= 25.0}] [format "%.1f%% of cells (%d of %d, %.1f%% of their area) in %s, 25%% at most" \
   $share $slvt $cells [expr {100.0 * $slvt_area / $area}] [file tail $::env(OWN_ODB)]]
 
-origin_table [ord::get_db_block] [file dirname $::env(OWN_ODB)] $::env(OWN_DIR)/slvt_origin.txt
+# the stage databases lie beside the checked one, or in OWN_STAGES (an ECO database's stages are
+# those of the database it edits; its own new cells then count with the final stage)
+set stages_dir [file dirname $::env(OWN_ODB)]
+if {[info exists ::env(OWN_STAGES)] && $::env(OWN_STAGES) ne ""} {
+  set stages_dir $::env(OWN_STAGES)
+}
+origin_table [ord::get_db_block] $stages_dir $::env(OWN_DIR)/slvt_origin.txt
 report_close

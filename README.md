@@ -124,8 +124,8 @@ at the routing check, and 3 shorts in one crowded patch that three routing
 attempts left), and nets_rerouted (4,015 counted against the stage's 3,927).
 Its routing holds the unchanged nets as special nets: 101 minutes of
 detailed routing at 8 threads in three attempts, with new wires on 3,547 of
-74,389 nets; kept as regular nets, each iteration took 40 minutes (run
-stopped). Verdict of that run: SIGNOFF FAIL dem_eco, 19 passed. The clean
+74,389 nets; kept as regular nets, each iteration took 40 minutes and the
+router stopped on a pin without an access point in the third (run stopped). Verdict of that run: SIGNOFF FAIL dem_eco, 19 passed. The clean
 `make signoff` of both releases has not run. There is no tag v1.1.
 
 ## Tools
