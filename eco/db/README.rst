@@ -184,10 +184,11 @@ Register names
 The stages know the new cells by the prefix. The new registers, however, must
 pair with the registers of the changed RTL in the equivalence checks, so the
 bindings name each register of the new logic after its register in the RTL
-(``REGISTER register NAME``: the bit index and the synthesis suffix follow),
-the edit list writes the final name of each new flip-flop to
-``register_names.txt``, and the fill stage renames them once the database is
-routed; a name changes no shape. The edit list fails on a register of the new
+(``REGISTER register NAME``: the bit index and the synthesis suffix follow,
+the index escaped as in the names of the flow's own registers, since a bare
+bracket reads as a bus bit in the parasitics), the edit list writes the
+final name of each new flip-flop to ``register_names.txt``, and the fill
+stage renames them once the database is routed; a name changes no shape. The edit list fails on a register of the new
 logic without a name and on a name that matches no register.
 
 Final report
