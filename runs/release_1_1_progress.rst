@@ -558,3 +558,10 @@ results for the ECO database, as ``make signoff`` gives it), and so passed
 on the same database; its 35 SLVT cells that were SLVT in no 1.0 stage
 database, the ECO's 18 threshold swaps among them, count with the final
 stage.
+
+A trial of hold swaps in the threshold step (new LVT cells on changed hold
+paths short of 5 ps at FF to RVT of the same footprint, run on a scratch copy
+of run 57395ad-eco3's routed database) found the step's own analysis at
++3.0 ps of hold at FF, where the final report and sign-off read -0.6 ps on
+the same wires, and no candidate to swap; it is not kept. Why the step's
+analysis and the final report differ by 3.6 ps of hold is not yet known.
