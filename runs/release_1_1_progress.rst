@@ -565,3 +565,11 @@ of run 57395ad-eco3's routed database) found the step's own analysis at
 +3.0 ps of hold at FF, where the final report and sign-off read -0.6 ps on
 the same wires, and no candidate to swap; it is not kept. Why the step's
 analysis and the final report differ by 3.6 ps of hold is not yet known.
+
+The hold miss at sign-off, read from its report: the new register
+``new_track_count[6]`` sits on clock leaf 138 and now drives the scan input
+of ``g_traceback[0].u_traceback/trace_state[3]`` directly, whose leaf (106)
+takes the clock 32 ps later; the 1.0 flip-flop that the new register follows
+had fed that input through the hop's hold buffers, which now stand before
+the new register. The stitch puts a new register after a 1.0 flip-flop of
+its own leaf, but its successor in the chain may be on another leaf.
