@@ -83,7 +83,8 @@ in flight under Meeting requests below.
 At power-up all four reset inputs must be low together for at least 80 ns
 while every clock runs. Each side of the output FIFO then clears its pointer
 under its own reset and holds it while it sees the other side's reset
-(Dansville-DEM specification, section Resets and mode changes).
+(Dansville-DEM specification, section Resets and mode changes). All four may
+be asserted together again at any time, with the effect of power-up.
 
 Sample bus
 ==========
@@ -141,12 +142,13 @@ port is idle, and captures cfg_we, cfg_addr and cfg_wdata at that edge. The
 port is idle when cfg_ack is low, no access is outstanding and the
 synchronized acknowledge of the previous access has fallen. The request
 crosses to clk_core, where the register is read or written, and the
-acknowledge crosses back. While the core is out of reset, cfg_ack rises at
-the third clk_cfg edge after the accepting edge, or at the fourth if a
-synchronizer resolves late. cfg_rdata holds the read data while cfg_ack is
-high, and 0 after a write. A write is in effect in the core before its
-acknowledge starts back, so every slot that starts after cfg_ack rises sees
-it. cfg_ack falls at the first edge that samples cfg_req low.
+acknowledge crosses back. With clk_cfg at 100 MHz or slower, and while the
+core is out of reset, cfg_ack rises at the third clk_cfg edge after the
+accepting edge, or at the fourth if a synchronizer resolves late. cfg_rdata
+holds the read data while cfg_ack is high, and 0 after a write. A write is in
+effect in the core before its acknowledge starts back, so every slot that
+starts after cfg_ack rises sees it. cfg_ack falls at the first edge that
+samples cfg_req low.
 
 Register map
 ============
@@ -229,9 +231,10 @@ specification, section Pipeline and context round trip).
        not yet in the FIFO at that slot is dropped without setting DROPPED.
        Words already in the FIFO are delivered.
    * - FIFO full when a block falls due
-     - The FIFO holds 64 words, and the out side takes one more word for
-       sending even while out_ready is low. A block is dropped only when
-       64 words are in the FIFO or reserved, besides the word on offer. Then
+     - The FIFO holds 64 words. The out side takes one more word for sending
+       even while out_ready is low, and a second one while the last byte of
+       the first is on offer. A block is dropped only when 64 words are in
+       the FIFO or reserved, besides the words the out side holds. Then
        DROPPED sets and the channel's next block carries out_gap. Blocks
        already reserved are delivered.
    * - Overrun (backlog above 120 samples)
@@ -258,10 +261,12 @@ specification, section Pipeline and context round trip).
        before the reset and was erased by it. Otherwise it is performed once,
        on the default registers, after the core leaves reset.
    * - rst_core_n while a byte is on offer (FIFO flush)
-     - out_valid and its byte hold until out_ready takes them, the rest of
-       that word follows, and the other queued words are discarded. The next
-       block of every channel carries out_gap. Since ENABLE returns to 0,
-       bytes resume only after channels are enabled again.
+     - out_valid and its byte hold until out_ready takes them, and the rest
+       of that word follows. If that byte is the last of its word, the next
+       word also follows when the out side has already fetched it. The other
+       queued words are discarded. The next block of every channel carries
+       out_gap. Since ENABLE returns to 0, bytes resume only after channels
+       are enabled again.
    * - rst_out_n while blocks are queued (FIFO flush)
      - out_valid falls and the queued words are lost, including the rest of a
        word cut by the reset. The channels keep running. Every block not yet

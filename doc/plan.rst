@@ -247,8 +247,8 @@ Bits     Field
 =======  ================================================
 
 The FIFO holds 64 words. The out side takes the next word out of the FIFO for
-sending even while out_ready is low, so one more word can wait on offer
-outside it. The 64 words absorb a framer stall of 64 x 56 core cycles
+sending even while out_ready is low, so up to two words can wait outside
+it. The 64 words absorb a framer stall of 64 x 56 core cycles
 (4.2 us) at the highest block rate.
 
 Cells and area
@@ -517,7 +517,7 @@ flip-flops of one leaf follow a serpentine over rows of 5 um, so that no hop
 captures later than it launches by more than the skew within one leaf.
 A hop without skew still has a median hold slack of only 17 ps at the fast
 corner (clock to QN, less the SI hold time and the 10 ps uncertainty), so
-about three hops in four keep one hold buffer at the flow's margin of 20 ps.
+about three hops in four keep one hold buffer at the flow's margin of 17 ps.
 
 Thresholds
 ==========
@@ -741,7 +741,7 @@ running trace and its queued blocks, which end their reservations, and takes
 no block that falls due, without setting DROPPED, and the FIFO grants no
 reservation. No block that fell due before the flush ended is therefore
 written after it. While stopped, the out side fetches no new word but still
-sends the word it holds under valid/ready, so out_valid never falls before a
+sends the words it holds under valid/ready, so out_valid never falls before a
 transfer except under the out side's own reset.
 
 Verification

@@ -237,7 +237,10 @@ utilization (`utilization`). On run f668755-a every one of them passes.
   the model alike.
 - Acquisition needs the carrier within about 0.0008 cycle a symbol of its
   configured frequency and the start within -0.25 to +0.35 sample of the
-  symbol timing. A lock retry flips the parity but never steps the timing.
+  symbol timing, each with the other offsets at zero. Together the limits are
+  narrower: a start 0.2 sample early with a carrier offset of 0.0004 cycle a
+  symbol or a rate of -100 ppm can fail to lock, or lock and then decide
+  wrongly, at 30 dB. A lock retry flips the parity but never steps the timing.
 - Only ACS_UNITS = 8 is built; an assertion rejects 4.
 - Release 1.1's ECO stitches each new register next to a 1.0 flip-flop of a
   nearby clock leaf, so only the chains that pass near the change take them:
