@@ -58,6 +58,43 @@ remaining misses are listed in the check with their cause. The check was
 seen to fail: this run ended in FAIL because the listed miss of the wrong
 parity at 30 dB no longer occurs, and the list was brought to the run.
 
+Acquisition limits on the model (commit c31f178)
+================================================
+
+``model/check_lock.py --rows limits --jobs 14`` of the patched copy at
+commit c31f178, 1,000 starts a row (seeds 10000 to 10999), about 50 minutes.
+Each start runs 1,600 symbols at 30 dB with a random carrier phase and a
+random first parity that PARITY matches, CHANNEL_CONFIG 0 and the retry on.
+A start fails when it does not lock before N, retries, or decides a symbol
+wrongly from 200 symbols after the first lock of its last segment. The
+columns give those three counts and the failed starts, release 1.0 first:
+
+::
+
+   symbol period 250 ppm short                    inside    1.0:    3    3    0    3  1.1:    0    0    1    1
+   symbol period 400 ppm long                     inside    1.0:    0    1    0    1  1.1:    0    0    0    0
+   carrier +0.0005 cycle a symbol                 inside    1.0:    0   23    8   31  1.1:    0    0    0    0
+   carrier -0.0005 cycle a symbol                 inside    1.0:    0   23    2   24  1.1:    0    0    0    0
+   start 0.15 sample early                        inside    1.0:    7    7    0    7  1.1:    1    1    0    1
+   start 0.35 sample late                         inside    1.0:    0    2    1    3  1.1:    0    0    0    0
+   symbol period 400 ppm short                    beyond    1.0:   19   22    0   22  1.1:    0  606  120  726
+   start 0.25 sample early                        beyond    1.0:  204  204    0  204  1.1:  114  118    8  126
+   PASS
+
+The other rows are in the table of the release 1.1 specification (Datapath
+arithmetic, Error figures, as the patch gives it). The limits given there
+before were release 1.0's (carrier 0.0008 cycle a symbol, start -0.25 to
++0.35 sample, rate at least 400 ppm) and had not been measured again after
+the locked timing loop came to take a quarter of the timing error. On these
+starts release 1.1 meets the new limits with at most 1 failed start of 1,000
+a row, and release 1.0 meets neither set in this sense. A first measurement
+of release 1.1 alone, by a script with the same counting on the same seeds
+that was not kept, gave the same figures for every row that the two share.
+
+The check was seen to fail: a copy of it with only the row of a symbol
+period 300 ppm short, marked as inside the limits, ended in
+``FAIL: limits symbol period 300 ppm short: 26 of 1000 starts failed``.
+
 Bench, coverage and mutants of the patched copy
 ===============================================
 

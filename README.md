@@ -92,6 +92,7 @@ row; run on commit ffdb94b's copy, `runs/release_1_1_progress.rst`):
 | slip, 12 dB | the same | 38 and 40 never relock | 2 and 4 never relock: **missed** |
 | wrong parity at start, 30 and 15 dB | lock on the right parity within 1.0's 1448 symbols | 3 and 16 never lock | all lock at 30 dB (largest 1265); 4 never lock at 15 dB: **missed** at 15 dB |
 | signal removed, noise only | LOCKED clears within N, never sets on noise | clears within 31 and 54 | clears within 78 and 48, never sets: met |
+| acquisition at 30 dB, one offset at a time, 1,000 starts a row (commit c31f178's copy) | inside the acquisition limits, at most one failed start in 200 | up to 31 failed (carrier 0.0005) | at most 1 failed: met |
 
 Each miss is listed in the check with its cause, mostly the timing
 detector's lack of restoring force for a timing phase 0.1 to 0.2 sample
@@ -235,12 +236,23 @@ utilization (`utilization`). On run f668755-a every one of them passes.
   error detector uses a decision one symbol old that is still tentative. The
   offsets run ends with channel 5 unlocked (LOCKED = 0xFFDF), in the RTL and
   the model alike.
-- Acquisition needs the carrier within about 0.0008 cycle a symbol of its
-  configured frequency and the start within -0.25 to +0.35 sample of the
-  symbol timing, each with the other offsets at zero. Together the limits are
-  narrower: a start 0.2 sample early with a carrier offset of 0.0004 cycle a
-  symbol or a rate of -100 ppm can fail to lock, or lock and then decide
-  wrongly, at 30 dB. A lock retry flips the parity but never steps the timing.
+- In release 1.1, acquisition at 30 dB needs the carrier within 0.0005 cycle
+  a symbol of its configured frequency, the start within -0.15 to +0.35
+  sample of the symbol timing and a symbol period from 250 ppm shorter to
+  400 ppm longer than two samples, each with the other offsets at zero.
+  Within them at most one start in 200 fails to lock before N, retries or
+  decides wrongly after lock (at most 1 of 1,000 in each row on commit
+  c31f178's copy, `runs/release_1_1_progress.rst`). Together the limits are
+  narrower: a start 0.15 sample early with a carrier offset of 0.0004 cycle a
+  symbol or a symbol period 100 ppm short fails in 27 and 12 of 1,000 starts.
+  On the same starts release 1.0 fails more often, except with a symbol period
+  beyond those limits, and in this sense it does not meet the wider limits
+  that its own datapath description gives (31 of 1,000 starts fail at a
+  carrier offset of 0.0005 and 204 at a start 0.25 sample early). A lock
+  retry flips the parity. In release 1.0 it never steps the timing, and in
+  release 1.1 it takes the timing shadow, the timing phase of the last time
+  the lock count fell, so a channel whose lock count has never been full
+  restarts with the timing it started with.
 - Only ACS_UNITS = 8 is built; an assertion rejects 4.
 - Release 1.1's ECO stitches each new register next to a 1.0 flip-flop of a
   nearby clock leaf, so only the chains that pass near the change take them:
